@@ -1,6 +1,6 @@
-.PHONY: synth floorplan pdn scan place flow-ci check-floorplan-fault
+.PHONY: synth floorplan pdn scan place cts grt route final gds flow-ci check-floorplan-fault
 
-# implementation flow through placement
+# implementation flow
 FLOW_DIR ?= build/flow
 THREADS ?= 8
 SDC ?= constraints/func.sdc
@@ -25,6 +25,11 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # a stage reruns when the content of its inputs changes, not their dates, so
 # that a fresh checkout reuses a kept build folder; each stamp holds a digest
@@ -40,7 +45,12 @@ $(eval $(call content_stamp,synth,$(RTL) $(SDC) flow/config.mk views/thermal_dro
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(SDC) $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,place,flow/place.tcl $(SDC) $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/vt.tcl $(SDC) $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/vt.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,grt,flow/grt.tcl flow/vt.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,final,flow/final.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,gds,flow/gds.py))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(ORFS) clean_synth
@@ -49,14 +59,30 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 $(FLOW_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(STAMPS)/floorplan.sha
 	$(OPENROAD) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl
 
-$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb $(STAMPS)/pdn.sha
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb $(STAMPS)/pdn.sha flow/power_sources.py
 	$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl
+	python3 flow/power_sources.py $(FLOW_DIR)/reports/pdn_sources.rpt $(FLOW_DIR)/vam.power.toml
 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb $(STAMPS)/scan.sha
 	$(OPENROAD) -log $(FLOW_DIR)/scan.log flow/scan.tcl
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb $(STAMPS)/place.sha
 	$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(STAMPS)/cts.sha
+	$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(STAMPS)/grt.sha
+	$(OPENROAD) -log $(FLOW_DIR)/grt.log flow/grt.tcl
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(STAMPS)/route.sha
+	$(OPENROAD) -log $(FLOW_DIR)/route.log flow/route.tcl
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(STAMPS)/final.sha
+	$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STAMPS)/gds.sha
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@
 
 flow-ci: $(FLOW_DIR)/place.odb tests/check_floorplan.tcl
 	$(OPENROAD) -log $(FLOW_DIR)/check_floorplan.log tests/check_floorplan.tcl
@@ -67,6 +93,13 @@ check-floorplan-fault: $(FLOW_DIR)/place.odb tests/check_floorplan.tcl tests/cas
 	! VAM_CHECK_DB=$(abspath $(FLOW_DIR))/floorplan_fault.odb $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_DIR)/floorplan_fault.log
 	grep -q "FAIL u_bank0/u_ram0/u_macro and u_bank0/u_ram1/u_macro are R0 and R0" $(FLOW_DIR)/floorplan_fault.log
 	grep -q "FAIL 1 ports off their edge or the bus channel: {bus_in_data\[0\] (west)}" $(FLOW_DIR)/floorplan_fault.log
+
+# the whole sign-off: the design rebuilt to GDS, the project's own checks on the
+# final layout, then the command itself, which reads build/flow
+.PHONY: signoff
+signoff: $(FLOW_DIR)/final.gds
+	test "$(abspath $(FLOW_DIR))" = "$(abspath build/flow)"
+	signoff run signoff/vam.toml -j $(THREADS)
 
 # layout picture of the placed design for the README and the run records
 .PHONY: picture

@@ -214,6 +214,21 @@ check_power_grid -net VSS
 check_power_grid -net VDDS
 
 # bump footprints on the M9 straps, for the drop analysis
+# The strap pattern starts with VDD, so a VSS site west of the first VDD strap has no strap and no source.
+proc on_m9_strap {net_name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[[$box getTechLayer] getName] eq "M9" &&
+          $x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] &&
+          $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set report [open $build_dir/reports/pdn_sources.rpt w]
 set die [$block getDieArea]
 set die_ux [expr {[$die xMax] / double($dbu)}]
@@ -229,7 +244,7 @@ foreach net {VDD VSS} x_start [list [expr {$center_x + 25.0}] $center_x] y_start
       }
       foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
         set point_y [expr {$y + $offset}]
-        if {$point_y > 1.0 && $point_y < $die_uy - 1.0} {
+        if {$point_y > 1.0 && $point_y < $die_uy - 1.0 && [on_m9_strap $rail $x $point_y]} {
           puts $report [format "%s M9 %.3f %.3f" $rail $x $point_y]
         }
       }

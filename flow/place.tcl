@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/vt.tcl
 
 read_stage_db $scan_db
 set_timing_derate -early [expr {1.0 - $setup_derate}]
@@ -21,43 +22,8 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
-# SLVT cells with the most slack move to the LVT cell of the same footprint
-# until the SLVT share is down to its target
 estimate_parasitics -placement
-set db [ord::get_db]
-set cells 0
-set candidates {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-    continue
-  }
-  incr cells
-  if {![regexp {^(\w+)_ASAP7_75t_SL$} [$master getName] -> base]} {
-    continue
-  }
-  set slack 1e30
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-      if {$pin_slack ne "INF" && $pin_slack < $slack} {
-        set slack $pin_slack
-      }
-    }
-  }
-  lappend candidates [list $slack [$inst getName] $inst $base]
-}
-set excess [expr {[llength $candidates] - int($slvt_share_target * $cells)}]
-set swapped 0
-foreach candidate [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]] {
-  lassign $candidate slack name inst base
-  if {$swapped >= $excess || $slack < $vt_swap_min_slack} {
-    break
-  }
-  $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
-  incr swapped
-}
-puts "SLVT to LVT: $swapped of [llength $candidates] cells"
+trim_slvt
 
 # legal placement
 detailed_placement

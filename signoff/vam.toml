@@ -1,4 +1,4 @@
-include = "signoff/vam.limits.toml"
+include = ["signoff/vam.limits.toml", "signoff/vam.power.toml"]
 design = "design.json"
 
 # axi_clk is clk halved from the same source, rising edges together
@@ -22,6 +22,22 @@ name = "thermal_droop_sensor"
 lef = "views/thermal_droop_sensor.lef"
 lib = { slow = "views/thermal_droop_sensor_slow.lib", typical = "views/thermal_droop_sensor_typical.lib", fast = "views/thermal_droop_sensor_fast.lib" }
 model = ["tb/thermal_droop_sensor_model.sv"]
+
+# activity from the workload run in function mode; feed points in the included file
+[power]
+mode = "func"
+workload = "test=workload"
+
+# the chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL leaves scan_in unread and ties scan_out low"
+
+[[rebuilt]]
+committed = "signoff/vam.power.toml"
+built = "build/flow/vam.power.toml"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,13 @@
+# read by the flow after func.sdc, from the clock tree on; sign-off does not read it
+
+# The flow leaves scan_en and test_mode free so that shift paths get hold repair.
+# Their setup at the functional period is not a real path: function holds both
+# at 0, and shift mode times them at the test clock's period.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# In shift the sensor registers take the test clock through the mux, and in
+# function scan_en is held at 0. Hold on their scan data and scan enable is
+# therefore checked in shift mode only, never against the divided clock.
+set sensor_registers [all_registers -clock sns_clk -edge_triggered]
+set_false_path -hold -from [get_ports scan_en] -to $sensor_registers
+set_false_path -hold -to [get_pins -of_objects $sensor_registers -filter "lib_pin_name == SI"]

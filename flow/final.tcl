@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set route_db $build_dir/route.odb
+set final_db $build_dir/final.odb
+
+read_stage_db $route_db
+set_timing_derate -early [expr {1.0 - $setup_derate}]
+set_timing_derate -late [expr {1.0 + $setup_derate}]
+set ::clock_tree_built 1
+read_constraints
+read_sdc $project_dir/constraints/flow_test.sdc
+set block [ord::get_db_block]
+
+# final views, written before extraction, which drops the router's patches
+write_db $final_db
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
+write_verilog $build_dir/final_physical.v
+
+# antennas and router markers
+check_antennas -report_file $build_dir/reports/antenna.rpt
+set markers 0
+if {[file exists $build_dir/reports/route_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [read [set drc [open $build_dir/reports/route_drc.rpt]]]]
+  close $drc
+}
+
+# extracted timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
+report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/reports/final_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/reports/final_hold.rpt
+report_clock_skew -digits 1 > $build_dir/reports/final_skew.rpt
+
+# figures
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set cell_area 0.0
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} ||
+      [string match DECAP* [$master getName]]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set report [open $build_dir/reports/final.rpt w]
+puts $report "die_um [format {%.2f x %.2f} [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]"
+puts $report "core_um [format {%.2f x %.2f} [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]"
+puts $report "cells $cells"
+puts $report "cell_area_um2 [format %.1f $cell_area]"
+puts $report "slvt_share_pct [format %.2f [expr {100.0 * $slvt_cells / $cells}]]"
+puts $report "router_markers $markers"
+foreach corner {slow fast} {
+  puts $report "setup_wns_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -max]]"
+  puts $report "hold_wns_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -min]]"
+}
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+foreach corner {slow fast} {
+  puts $report "func_setup_wns_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -max]]"
+  puts $report "func_hold_wns_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -min]]"
+}
+close $report
+puts [read [set report [open $build_dir/reports/final.rpt]]]
+close $report

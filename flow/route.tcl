@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set grt_db $build_dir/grt.odb
+set route_db $build_dir/route.odb
+
+read_stage_db $grt_db
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# detailed routing
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/maze.log \
+  -bottom_routing_layer M1 -top_routing_layer M7 -save_guide_updates -drc_report_iter_step 5 -verbose 1
+
+# every row filled, decaps first
+set fill_cells {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $route_db
