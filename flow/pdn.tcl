@@ -215,16 +215,23 @@ check_power_grid -net VDDS
 
 # bump footprints on the M9 straps, for the drop analysis
 # The strap pattern starts with VDD, so a VSS site west of the first VDD strap has no strap and no source.
-proc on_m9_strap {net_name x y} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+set m9_straps {}
+foreach net_name {VDD VSS VDDS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] eq "M9" &&
-          $x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] &&
-          $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
-        return 1
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict lappend m9_straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
+    }
+  }
+}
+proc on_m9_strap {net_name x y} {
+  set x [expr {$x * $::dbu}]
+  set y [expr {$y * $::dbu}]
+  foreach box [dict get $::m9_straps $net_name] {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return 1
     }
   }
   return 0
