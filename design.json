@@ -77,12 +77,12 @@
       "+test=sameset",
       "+test=stall",
       "+test=gc",
-      "+test=bus",
+      "+test=bus,sensor",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=flush",
       "+test=regs",
-      "+test=sensor"
+      "+test=south"
     ]
   },
   "spec": "doc/interface.rst",

@@ -306,6 +306,18 @@ module vam_tb;
   bit gc_running;
   longint transfer_cycles_max;
 
+  // south transfers of directed cases, with what the map-paging block held at each lookup or relocate
+  typedef struct {
+    south_kind_t kind;
+    bit [31:0] lba;
+    location_t location;
+    bit mapped;
+    location_t found;
+    longint cycle;
+  } south_transfer_t;
+  south_transfer_t south_log[$];
+  bit south_logging;
+
   // clock and per-edge work
 
   initial begin
@@ -421,6 +433,7 @@ module vam_tb;
     sensor_check_after = 0;
     gc_running = 0;
     transfer_cycles_max = 0;
+    south_logging = 0;
     cycle = 0;
     failed = 0;
 
@@ -848,6 +861,16 @@ module vam_tb;
     return -1;
   endfunction
 
+  function automatic void log_south(south_kind_t kind, bit [31:0] lba, location_t location, bit mapped,
+                                     location_t found);
+    south_transfer_t entry;
+    if (!south_logging) begin
+      return;
+    end
+    entry = '{kind: kind, lba: lba, location: location, mapped: mapped, found: found, cycle: cycle};
+    south_log.push_back(entry);
+  endfunction
+
   function automatic void sample_south();
     int index;
     south_request_t expected;
@@ -856,6 +879,24 @@ module vam_tb;
 
     if (reset_seen && miss_valid && wb_valid && miss_lba == wb_lba) begin
       fail($sformatf("miss and writeback requests of lba %h offered in the same cycle", miss_lba));
+    end
+
+    // the oldest request of an lba that the cache has made is the only one that may be offered
+    if (reset_seen && rst_n && !core_low_previous) begin
+      if (miss_valid) begin
+        index = find_south(miss_lba);
+        if (index >= 0 && reference.south_requests[index].kind == SOUTH_WRITEBACK) begin
+          fail($sformatf("%s of lba %h offered while its older writeback of loc %h waits", miss_kind ? "relocate" : "lookup",
+                         miss_lba, reference.south_requests[index].new_location));
+        end
+      end
+      if (wb_valid) begin
+        index = find_south(wb_lba);
+        if (index >= 0 && reference.south_requests[index].kind != SOUTH_WRITEBACK) begin
+          fail($sformatf("writeback of lba %h offered while its older %s waits", wb_lba,
+                         reference.south_requests[index].kind.name()));
+        end
+      end
     end
 
     if (reset_seen && miss_valid && miss_ready) begin
@@ -891,6 +932,7 @@ module vam_tb;
       reference.south_requests.delete(index);
       paging.accept_miss(miss_kind, miss_lba, miss_old, miss_new, miss_tag);
       misses_seen++;
+      log_south(miss_kind ? SOUTH_RELOCATE : SOUTH_LOOKUP, miss_lba, miss_new, mapped, location);
     end
 
     if (reset_seen && wb_valid && wb_ready) begin
@@ -906,6 +948,7 @@ module vam_tb;
       reference.south_requests.delete(index);
       paging.accept_writeback(wb_lba, wb_loc);
       writebacks_seen++;
+      log_south(SOUTH_WRITEBACK, wb_lba, wb_loc, 0, 0);
     end
 
     if (paging.sample(rls_ready)) begin
@@ -1995,6 +2038,13 @@ module vam_tb;
     set_intake(1);
   endtask
 
+  // segments come only from emptied victims here. At one host write per cycle a segment of 16,384 pages lasts
+  // 16,384 cycles, and a victim must be offered, emptied and supplied again within that time. Its residents (at
+  // most 96) take one relocation every other cycle, because intake alternates between host writes and
+  // relocations, which leaves 16,384 - 2 x 96 = 16,192 cycles for the wait.
+  localparam int RESIDENTS_MAX = 96;
+  localparam int VICTIM_WAIT_LIMIT = PAGES - 2 * RESIDENTS_MAX;
+
   task automatic test_gc();
     int fill_start;
     int destination;
@@ -2069,7 +2119,7 @@ module vam_tb;
     // host segments only from freed victims under full write rate
     for (int segment = 100; segment < 164; segment++) begin
       int residents;
-      residents = random_range(16, 96);
+      residents = random_range(16, RESIDENTS_MAX);
       for (int page = 0; page < residents; page++) begin
         preload(fresh_lba(), location_for(segment, page * 97 % PAGES));
       end
@@ -2099,8 +2149,9 @@ module vam_tb;
     if (starved_cycles > 0) begin
       fail($sformatf("host intake stopped %0d cycles for lack of a segment", starved_cycles));
     end
-    if (victim_interval_max > 4096) begin
-      fail($sformatf("a closed segment waited %0d cycles for a victim at full write rate", victim_interval_max));
+    if (victim_interval_max > VICTIM_WAIT_LIMIT) begin
+      fail($sformatf("a closed segment waited %0d cycles for a victim at full write rate, above %0d", victim_interval_max,
+                     VICTIM_WAIT_LIMIT));
     end
     host_mode = HOST_OFF;
     wait_sources_empty(20000);
@@ -2780,6 +2831,333 @@ module vam_tb;
     final_check(20000);
   endtask
 
+  // one lba on both south ports
+
+  function automatic bit [31:0] lba_in_way(int bank, int set, int way);
+    return hash_inverse({reference.cache.ways[bank][set][way].map_tag, set[7:0], bank[1:0]});
+  endfunction
+
+  // the lba that the next miss to a set evicts, which needs every way valid and dirty
+  function automatic bit [31:0] next_victim(int bank, int set);
+    for (int way = 0; way < WAYS; way++) begin
+      if (!reference.cache.ways[bank][set][way].valid || !reference.cache.ways[bank][set][way].dirty) begin
+        fail($sformatf("bench: way %0d of set %0d in bank %0d is free or clean", way, set, bank));
+      end
+    end
+    return lba_in_way(bank, set, reference.cache.pointer[bank]);
+  endfunction
+
+  function automatic int find_transfer(south_kind_t kind, bit [31:0] lba);
+    foreach (south_log[i]) begin
+      if (south_log[i].kind == kind && south_log[i].lba == lba) begin
+        return i;
+      end
+    end
+    fail($sformatf("no %s of lba %h was transferred", kind.name(), lba));
+    return -1;
+  endfunction
+
+  task automatic wait_offered(bit miss_port, bit [31:0] lba, int limit);
+    longint started;
+    started = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - started > limit) begin
+        fail($sformatf("no %s of lba %h offered within %0d cycles", miss_port ? "miss request" : "writeback", lba, limit));
+      end
+    end while (!(miss_port ? miss_valid && miss_lba == lba : wb_valid && wb_lba == lba));
+  endtask
+
+  // the port of the older request stays not ready, and the younger one of the same lba must not be offered
+  task automatic watch_not_offered(int cycles, bit miss_port, bit [31:0] lba, string what);
+    repeat (cycles) begin
+      @(negedge clk);
+      if (miss_port ? miss_valid && miss_lba == lba : wb_valid && wb_lba == lba) begin
+        fail($sformatf("%s (lba %h) offered while the older request waits", what, lba));
+      end
+    end
+  endtask
+
+  task automatic start_flush();
+    reference.flush();
+    write_register(REG_COMMAND, 32'h1);
+    flush_closed_at = cycle + 2;
+  endtask
+
+  task automatic wait_flush_done(int limit);
+    bit [31:0] status;
+    longint started;
+    started = cycle;
+    do begin
+      read_status(status);
+      if (cycle - started > limit) begin
+        fail($sformatf("STATUS %h: flush not done after %0d cycles", status, limit));
+      end
+    end while (!status[STATUS_FLUSH_DONE]);
+    flush_closed_at = NEVER;
+  endtask
+
+  // a writeback that carries a location the cache has replaced. First the flush case: the flush writeback
+  // waits on its port while the lba is offered again. A single dirty way is flushed, so the walk can end with
+  // its writeback still queued. Then an evicted lba is written again while its writeback waits, so the lookup
+  // waits behind a writeback of a replaced location.
+  task automatic superseded_writeback(bit [31:0] group[$], int bank, int set, bit [31:0] newcomer);
+    bit [31:0] lba;
+    location_t replaced;
+    location_t latest;
+    longint flush_started;
+    longint accepted_at;
+    int writeback;
+    int lookup;
+    location_t location;
+
+    // flush writeback held
+    south_log.delete();
+    lba = group[0];
+    push_host(lba);
+    wait_quiet(1000);
+    set_intake(0);
+    paging.writeback_pattern.set_never();
+    start_flush();
+    flush_started = cycle;
+    wait_offered(0, lba, 4000);
+    flush_closed_at = NEVER;
+    set_intake(1);
+    push_host(lba);
+
+    // held until the write is taken or well after the walk over every set has ended
+    while (host.pending() > 0 && cycle - flush_started < 4000) begin
+      @(posedge clk);
+    end
+    paging.writeback_pattern.set_always();
+    wait_flush_done(4000);
+    wait_quiet(1000);
+    writeback = find_transfer(SOUTH_WRITEBACK, lba);
+    if (!paging.dram.lookup(lba, location) || location != south_log[writeback].location ||
+        reference.map[lba] == location) begin
+      fail($sformatf("lba %h after its flush writeback of %h and a later write: map-paging block %h, cache %h", lba,
+                     south_log[writeback].location, location, reference.map[lba]));
+    end
+
+    // evicted writeback held while the lba is written again
+    for (int i = 1; i < group.size(); i++) begin
+      push_host(group[i]);
+    end
+    wait_quiet(1000);
+    south_log.delete();
+    lba = next_victim(bank, set);
+    replaced = reference.map[lba];
+    paging.writeback_pattern.set_never();
+    push_host(newcomer);
+    wait_offered(0, lba, 200);
+    push_host(lba);
+    while (host.pending() > 0) begin
+      @(posedge clk);
+    end
+    accepted_at = cycle;
+    latest = reference.map[lba];
+    watch_not_offered(100, 1, lba, "lookup of an lba written again behind its writeback");
+    paging.writeback_pattern.set_always();
+    wait_quiet(1000);
+    writeback = find_transfer(SOUTH_WRITEBACK, lba);
+    lookup = find_transfer(SOUTH_LOOKUP, lba);
+    if (south_log[writeback].location != replaced || south_log[writeback].cycle <= accepted_at) begin
+      fail($sformatf("writeback of lba %h carried %h at %0d, expected the replaced %h after the write at %0d", lba,
+                     south_log[writeback].location, south_log[writeback].cycle, replaced, accepted_at));
+    end
+    if (south_log[lookup].cycle <= south_log[writeback].cycle || !south_log[lookup].mapped ||
+        south_log[lookup].found != replaced) begin
+      fail($sformatf("lookup of lba %h at %0d found %0d:%h, expected the replaced %h written back at %0d", lba,
+                     south_log[lookup].cycle, south_log[lookup].mapped, south_log[lookup].found, replaced,
+                     south_log[writeback].cycle));
+    end
+
+    // the map is exact after a flush at quiescence, and the replaced location's segment has lost one
+    set_intake(0);
+    start_flush();
+    wait_flush_done(4000);
+    wait_quiet(1000);
+    if (!paging.dram.lookup(lba, location) || location != latest) begin
+      fail($sformatf("lba %h maps to %h after a flush at quiescence, expected %h", lba, location, latest));
+    end
+    expect_count(segment_of(replaced), "segment of a superseded writeback");
+    expect_count(segment_of(latest), "segment of the latest location");
+    set_intake(1);
+  endtask
+
+  // a flush writeback of an lba whose lookup waits, with the writeback port ready
+  task automatic writeback_behind_lookup_flush(bit [31:0] lba);
+    location_t previous;
+    int writeback;
+    int lookup;
+
+    south_log.delete();
+    previous = reference.map[lba];
+    paging.miss_pattern.set_never();
+    push_host(lba);
+    wait_offered(1, lba, 200);
+    set_intake(0);
+    start_flush();
+    watch_not_offered(400, 0, lba, "flush writeback ahead of the lookup of its lba");
+    paging.miss_pattern.set_always();
+    wait_flush_done(4000);
+    wait_quiet(1000);
+    writeback = find_transfer(SOUTH_WRITEBACK, lba);
+    lookup = find_transfer(SOUTH_LOOKUP, lba);
+    if (south_log[writeback].cycle <= south_log[lookup].cycle || !south_log[lookup].mapped ||
+        south_log[lookup].found != previous) begin
+      fail($sformatf("lookup of lba %h at %0d found %0d:%h, expected %h ahead of the flush writeback at %0d", lba,
+                     south_log[lookup].cycle, south_log[lookup].mapped, south_log[lookup].found, previous,
+                     south_log[writeback].cycle));
+    end
+    set_intake(1);
+  endtask
+
+  // an lba installed in the way under the pointer of a clean set, then evicted while its lookup waits in the
+  // queue behind the lookup of another lba
+  task automatic writeback_behind_lookup_eviction(int bank, int set, bit [31:0] lba, bit [31:0] newcomer,
+                                                  bit [31:0] ahead);
+    int pointer;
+    location_t previous;
+    int writeback;
+    int lookup;
+
+    south_log.delete();
+    pointer = reference.cache.pointer[bank];
+    for (int way = 0; way < WAYS; way++) begin
+      if (!reference.cache.ways[bank][set][way].valid || reference.cache.ways[bank][set][way].dirty) begin
+        fail($sformatf("bench: way %0d of set %0d in bank %0d is not valid and clean", way, set, bank));
+      end
+    end
+    for (int way = 0; way < pointer; way++) begin
+      push_host(lba_in_way(bank, set, way));
+    end
+    wait_quiet(1000);
+    previous = reference.map[lba];
+    paging.miss_pattern.set_never();
+    push_host(ahead);
+    wait_offered(1, ahead, 200);
+    push_host(lba);
+    while (host.pending() > 0 || reference.host_completions.size() > 0) begin
+      @(posedge clk);
+    end
+    if (reference.cache.find(bank, set, map_tag_of(lba)) != pointer) begin
+      fail($sformatf("bench: lba %h not installed in way %0d under the pointer", lba, pointer));
+    end
+    for (int way = pointer + 1; way < WAYS; way++) begin
+      push_host(lba_in_way(bank, set, way));
+    end
+    push_host(newcomer);
+    while (host.pending() > 0) begin
+      @(posedge clk);
+    end
+    watch_not_offered(100, 0, lba, "writeback of an evicted lba ahead of its lookup");
+    paging.miss_pattern.set_always();
+    wait_quiet(1000);
+    writeback = find_transfer(SOUTH_WRITEBACK, lba);
+    lookup = find_transfer(SOUTH_LOOKUP, lba);
+    if (south_log[writeback].cycle <= south_log[lookup].cycle || !south_log[lookup].mapped ||
+        south_log[lookup].found != previous) begin
+      fail($sformatf("lookup of lba %h at %0d found %0d:%h, expected %h ahead of the writeback at %0d", lba,
+                     south_log[lookup].cycle, south_log[lookup].mapped, south_log[lookup].found, previous,
+                     south_log[writeback].cycle));
+    end
+  endtask
+
+  // a relocation of an lba whose writeback waits in the queue behind another writeback, with the miss port ready
+  task automatic relocate_behind_writeback(bit [31:0] group[$], int bank, int set, bit [31:0] first_newcomer,
+                                          bit [31:0] second_newcomer);
+    bit [31:0] lba;
+    location_t current;
+    location_t target;
+    location_t location;
+    int writeback;
+    int relocate;
+
+    foreach (group[i]) begin
+      push_host(group[i]);
+    end
+    wait_quiet(1000);
+    south_log.delete();
+    paging.writeback_pattern.set_never();
+    lba = next_victim(bank, set);
+    push_host(first_newcomer);
+    wait_offered(0, lba, 200);
+    lba = next_victim(bank, set);
+    current = reference.map[lba];
+    push_host(second_newcomer);
+    while (find_south(first_newcomer) >= 0 || find_south(second_newcomer) >= 0) begin
+      @(posedge clk);
+    end
+    gc_segment = supply.take_fresh();
+    gc_page = 0;
+    target = next_gc_location();
+    push_relocation(lba, current, target, 8'h5A);
+    while (relocation.pending() > 0) begin
+      @(posedge clk);
+    end
+    watch_not_offered(100, 1, lba, "relocate of an evicted lba ahead of its writeback");
+    paging.writeback_pattern.set_always();
+    wait_quiet(1000);
+    writeback = find_transfer(SOUTH_WRITEBACK, lba);
+    relocate = find_transfer(SOUTH_RELOCATE, lba);
+    if (south_log[relocate].cycle <= south_log[writeback].cycle || !south_log[relocate].mapped ||
+        south_log[relocate].found != current) begin
+      fail($sformatf("relocate of lba %h at %0d found %0d:%h, expected %h written back at %0d", lba,
+                     south_log[relocate].cycle, south_log[relocate].mapped, south_log[relocate].found, current,
+                     south_log[writeback].cycle));
+    end
+    if (!paging.dram.lookup(lba, location) || location != target) begin
+      fail($sformatf("relocation of lba %h from %h to %h not committed: the map-paging block holds %h", lba, current,
+                     target, location));
+    end
+  endtask
+
+  // the lbas of the first three cases are mapped in segment 0 before the reset, so their lookups decrement the
+  // segment whose number the count store's empty merge entries carry
+  task automatic test_south();
+    bit [31:0] superseded_group[$];
+    bit [31:0] eviction_group[$];
+    bit [31:0] relocation_group[$];
+    bit [31:0] flushed;
+    bit [31:0] evicted;
+
+    set_all_ready();
+    paging.delay_min = 1;
+    paging.delay_max = 8;
+    wait_core_reset_done();
+    wait_init();
+    for (int i = 0; i < 8; i++) begin
+      superseded_group.push_back(lba_for(1, 17, 22'(1000 + i)));
+      eviction_group.push_back(lba_for(2, 40, 22'(2000 + i)));
+      relocation_group.push_back(lba_for(0, 99, 22'(3000 + i)));
+      preload(superseded_group[i], location_for(0, i));
+      preload(eviction_group[i], location_for(0, 8 + i));
+    end
+    flushed = lba_for(3, 3, 22'(4000));
+    evicted = lba_for(2, 40, 22'(2100));
+    preload(flushed, location_for(0, 16));
+    preload(evicted, location_for(0, 17));
+    restore_preloaded(0, 0);
+    while (reference.allocator.held() == 0) begin
+      @(posedge clk);
+    end
+    set_intake(1);
+    south_logging = 1;
+
+    superseded_writeback(superseded_group, 1, 17, lba_for(1, 17, 22'(1100)));
+    foreach (eviction_group[i]) begin
+      push_host(eviction_group[i]);
+    end
+    wait_quiet(1000);
+    writeback_behind_lookup_flush(flushed);
+    writeback_behind_lookup_eviction(2, 40, evicted, lba_for(2, 40, 22'(2200)), lba_for(3, 50, 22'(4100)));
+    relocate_behind_writeback(relocation_group, 0, 99, lba_for(0, 99, 22'(3100)), lba_for(0, 99, 22'(3101)));
+
+    south_logging = 0;
+    final_check(20000);
+  endtask
+
   // sensor readings
 
   task automatic enable_sensor(bit mode);
@@ -2853,8 +3231,27 @@ module vam_tb;
     final_check(20000);
   endtask
 
+  // a list of tests runs them one after the other, each later one from a core reset
   task automatic run_test();
-    case (test_name)
+    string names[$];
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        core_reset(CORE_RESET_CYCLES);
+      end
+      run_one_test(names[i]);
+    end
+  endtask
+
+  task automatic run_one_test(string name);
+    case (name)
       "workload": test_workload();
       "hits": test_hits();
       "reloc": test_reloc();
@@ -2866,7 +3263,8 @@ module vam_tb;
       "flush": test_flush();
       "regs": test_regs();
       "sensor": test_sensor();
-      default: fail($sformatf("unknown test %s", test_name));
+      "south": test_south();
+      default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
