@@ -58,7 +58,7 @@ First review
      - serious
      - The divider is cleared only in the first reset cycle and then runs.
        The minimum ``rst_n`` length is 48 cycles.
-     - four-state reset simulation; ``test=sensor``
+     - four-state reset simulation; ``test=bus,sensor``
    * - DR6
      - An AXI reset in the middle of an indirect count read lets the stale
        answer complete the next access, and a core reset in mid-transfer
@@ -87,7 +87,7 @@ First review
        stays high after a single beat.
      - serious
      - Only the data registers are gated.
-     - ``test=bus``
+     - ``test=bus,sensor``
    * - DR10
      - A relocation decided in the bank cannot complete within 4 cycles.
      - minor
@@ -139,7 +139,7 @@ Second review
        pass-through bus.
      - serious
      - The bus stage has no reset.
-     - ``test=bus``
+     - ``test=bus,sensor``
    * - R2.3
      - At full write rate some count bank reads in nearly every cycle, so a
        picker that reads all eight banks together never finishes a scan.
@@ -179,19 +179,21 @@ Protocol models
      - minor
      - The interface lets the map-paging block accept it. DRAM is compared
        only after a flush at quiescence.
-     - message model; bench end-of-run DRAM check (no directed case)
+     - message model; ``test=south`` (a writeback held while its LBA is
+       written again, then DRAM after a flush at quiescence)
    * - M2
      - A writeback presented ahead of an older lookup of its LBA retires the
        LBA's current location.
      - serious
      - The order rule of the south ports holds in both directions.
-     - message model; bench south-port order check (no directed case)
+     - message model; ``test=south`` (writebacks behind an older lookup,
+       through a flush and through an eviction); order check in every run
    * - M3
      - A writeback held in a bank output register is overtaken by a later
        relocate of its LBA, which is then dropped wrongly.
      - serious
      - The miss and writeback of one update enter the south queue together.
-     - message model (no directed case)
+     - message model; ``test=south`` (a relocate behind a writeback)
    * - M4
      - A read at R+2 while the previous compare stalls finds the read word
        register full.

@@ -327,9 +327,11 @@ finish within five minutes. Their findings are in the specification:
 The bench has directed cases for DR2 (``test=reloc``), the flush that passes
 a queued write (``test=flush``) and back-to-back updates of one set and one
 LBA (``test=sameset``). The superseded writeback, the writeback that waits
-for an older lookup, and the relocate that would overtake a writeback are
-exercised by the random runs and checked by the bench's south-port order
-check, but have no directed case yet.
+for an older lookup, and the relocate that would overtake a writeback have
+directed cases in ``test=south``, and every run checks that only the oldest
+south request of an LBA is offered. In this design the flush stays busy until
+its writebacks have transferred, so a superseded writeback arises only from
+an eviction.
 
 Verification
 ------------

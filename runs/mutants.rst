@@ -36,3 +36,19 @@ figure and not the specification's) catches the open-entry mutant at 4,336
 cycles while the design reaches 3,873. That margin is thin: with another
 random stream the design itself has reached 5,831 cycles. The check is
 listed as a weakness.
+
+Mutants after the directed south-port run
+-----------------------------------------
+
+B4 ran ``signoff run signoff/vam.toml --only design,bench,coverage`` and then
+``--only mutants`` on the bench of commit 4722423, with the scan ports held by
+``[[inserted]]``. Bench 16 of 16 items; mutants 28 of 30 over all modules and
+16 of 20 in control logic; coverage 99.9% of lines and 99.4% of branches.
+
+The victim-wait bound is now derived from the segment length (16,192 cycles)
+instead of the bench's 4,096. The gc run therefore no longer catches the count
+bank's open-entry mutant, but ``test=south`` preloads its first LBAs in
+segment 0 and catches it as a wrong count (``segment 0 count 18``). The bus
+clock gate's test-enable mutant is set aside by the command, since
+``[[inserted]]`` holds ``scan_en`` at 0. The other six survivors of the table
+above remain.
