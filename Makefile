@@ -1,4 +1,4 @@
-.PHONY: synth floorplan pdn scan place cts grt route final gds flow-ci check-floorplan-fault
+.PHONY: synth floorplan pdn scan place cts grt route eco final gds flow-ci check-floorplan-fault
 
 # implementation flow
 FLOW_DIR ?= build/flow
@@ -28,6 +28,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -49,6 +50,7 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/vt.tcl $(SDC) $(FLOW_SETTI
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/vt.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,grt,flow/grt.tcl flow/vt.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/vt.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,final,flow/final.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,gds,flow/gds.py))
 
@@ -78,7 +80,10 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(STAMPS)/grt.sha
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(STAMPS)/route.sha
 	$(OPENROAD) -log $(FLOW_DIR)/route.log flow/route.tcl
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(STAMPS)/final.sha
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(STAMPS)/eco.sha
+	$(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(STAMPS)/final.sha
 	$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STAMPS)/gds.sha

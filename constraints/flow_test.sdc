@@ -6,8 +6,8 @@
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # In shift the sensor registers take the test clock through the mux, and in
-# function scan_en is held at 0. Hold on their scan data and scan enable is
-# therefore checked in shift mode only, never against the divided clock.
+# function scan_en is held at 0, so hold from scan_en is never checked against
+# the divided clock. Their scan data keeps its hold check: sign-off times SI
+# against the divided clock in function mode too.
 set sensor_registers [all_registers -clock sns_clk -edge_triggered]
 set_false_path -hold -from [get_ports scan_en] -to $sensor_registers
-set_false_path -hold -to [get_pins -of_objects $sensor_registers -filter "lib_pin_name == SI"]

@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-set route_db $build_dir/route.odb
+set eco_db $build_dir/eco.odb
 set final_db $build_dir/final.odb
 
-read_stage_db $route_db
+read_stage_db $eco_db
 set_timing_derate -early [expr {1.0 - $setup_derate}]
 set_timing_derate -late [expr {1.0 + $setup_derate}]
 set ::clock_tree_built 1
@@ -20,9 +20,12 @@ write_verilog $build_dir/final_physical.v
 # antennas and router markers
 check_antennas -report_file $build_dir/reports/antenna.rpt
 set markers 0
-if {[file exists $build_dir/reports/route_drc.rpt]} {
-  set markers [regexp -all -line {^violation type} [read [set drc [open $build_dir/reports/route_drc.rpt]]]]
-  close $drc
+foreach report_name {route_drc.rpt eco_drc.rpt} {
+  if {[file exists $build_dir/reports/$report_name]} {
+    set drc [open $build_dir/reports/$report_name]
+    set markers [regexp -all -line {^violation type} [read $drc]]
+    close $drc
+  }
 }
 
 # extracted timing at both corners

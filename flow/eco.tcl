@@ -1,0 +1,99 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/vt.tcl
+
+set route_db $build_dir/route.odb
+set eco_db $build_dir/eco.odb
+
+file delete -force $build_dir/reports/eco_drc.rpt
+read_stage_db $route_db
+set_timing_derate -early [expr {1.0 - $setup_derate}]
+set_timing_derate -late [expr {1.0 + $setup_derate}]
+set ::clock_tree_built 1
+read_constraints
+read_sdc $project_dir/constraints/flow_test.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# timing of the routed database
+read_spef -corner slow $build_dir/route.spef
+read_spef -corner fast $build_dir/route.spef
+set eco_setup_margin 0
+set eco_hold_margin 4
+set setup_before [sta::worst_slack -corner slow -max]
+set hold_before [sta::worst_slack -corner fast -min]
+puts [format "before: setup %.1f ps (slow), hold %.1f ps (fast)" $setup_before $hold_before]
+
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin &&
+    [sta::worst_slack -corner slow -min] >= $eco_hold_margin} {
+  puts "no violation: the routed database is taken as it is"
+  write_db $eco_db
+  exit
+}
+
+# pins and places before the repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+remove_fillers
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# repair in place
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
+detailed_placement
+puts "cells added: [expr {[llength [$block getInsts]] - [dict size $places]}]"
+
+# wires of every net whose pins changed or moved are taken off, so that the
+# router connects them again
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "cells moved or added: [dict size $moved], nets to route again: $rerouted"
+global_route -end_incremental
+
+set fill_cells {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+  -bottom_routing_layer M1 -top_routing_layer M7 -save_guide_updates -verbose 1
+write_db $eco_db
