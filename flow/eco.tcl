@@ -5,28 +5,31 @@ set route_db $build_dir/route.odb
 set eco_db $build_dir/eco.odb
 
 file delete -force $build_dir/reports/eco_drc.rpt
-read_stage_db $route_db
+
+# hold at the fast corner alone, in function mode, as sign-off reads it
+# With both corners in one session the sensor clock takes the slow corner's
+# latency up to its divider at the fast corner too, which hides where the
+# sensor registers' hold really stands.
+read_db $route_db
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+source $platform_dir/setRC.tcl
+read_spef $build_dir/route.spef
 set_timing_derate -early [expr {1.0 - $setup_derate}]
 set_timing_derate -late [expr {1.0 + $setup_derate}]
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_constraints
-read_sdc $project_dir/constraints/flow_test.sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-
-# timing of the routed database
-read_spef -corner slow $build_dir/route.spef
-read_spef -corner fast $build_dir/route.spef
-set eco_setup_margin 0
 set eco_hold_margin 4
-set setup_before [sta::worst_slack -corner slow -max]
-set hold_before [sta::worst_slack -corner fast -min]
-puts [format "before: setup %.1f ps (slow), hold %.1f ps (fast)" $setup_before $hold_before]
-
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin &&
-    [sta::worst_slack -corner slow -min] >= $eco_hold_margin} {
-  puts "no violation: the routed database is taken as it is"
+set hold_before [sta::worst_slack -min]
+puts [format "hold before the repair: %.1f ps" $hold_before]
+report_checks -path_delay min -group_path_count 20 -format end > $build_dir/reports/eco_hold_before.rpt
+if {$hold_before >= $eco_hold_margin} {
+  puts "no hold violation: the routed database is taken as it is"
   write_db $eco_db
   exit
 }
@@ -54,7 +57,7 @@ foreach net [$block getNets] {
 # repair in place
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
+puts [format "hold after the repair: %.1f ps" [sta::worst_slack -min]]
 detailed_placement
 puts "cells added: [expr {[llength [$block getInsts]] - [dict size $places]}]"
 
@@ -87,9 +90,12 @@ foreach net [$block getNets] {
 puts "cells moved or added: [dict size $moved], nets to route again: $rerouted"
 global_route -end_incremental
 
+# the placer fills beside each threshold flavour with that flavour's cells
 set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+foreach vt $vt_tags {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 global_connect

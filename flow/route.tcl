@@ -7,9 +7,12 @@ read_stage_db $grt_db
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # every row filled before routing, so that the router sees the decaps' metal
+# the placer fills beside each threshold flavour with that flavour's cells
 set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+foreach vt $vt_tags {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 global_connect
