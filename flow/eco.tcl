@@ -101,5 +101,5 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer M7 -save_guide_updates -verbose 1
+  -save_guide_updates -verbose 1
 write_db $eco_db
