@@ -104,6 +104,7 @@ check-floorplan-fault: $(FLOW_DIR)/place.odb tests/check_floorplan.tcl tests/cas
 .PHONY: signoff
 signoff: $(FLOW_DIR)/final.gds
 	test "$(abspath $(FLOW_DIR))" = "$(abspath build/flow)"
+	VAM_SCAN_DB=$(abspath $(FLOW_DIR))/final.odb VAM_SCAN_BUILD=$(abspath build/scan_shift_final) tests/scan_shift/run.sh
 	signoff run signoff/vam.toml -j $(THREADS)
 
 # layout picture of the placed design for the README and the run records
@@ -115,6 +116,7 @@ picture: $(FLOW_DIR)/place.odb flow/picture.tcl flow/picture.py
 
 # own checks and protocol models
 include tests/checks.mk
+include tests/scan_shift/scan_shift.mk
 include model/murphi/model.mk
 
 # continuous integration, the README's test command
