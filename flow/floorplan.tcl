@@ -229,19 +229,24 @@ constrain_edge top [lrange $north_groups 3 end] [expr {$die_width / 2.0 + 0.5}] 
 constrain_edge bottom $south_groups $pin_lx $pin_ux
 
 # bus pins face each other across the block, even bits on M4 and odd bits on M6
+# The M4 pins take every other track. On every track the router could not
+# reach them: 1,034 markers stayed at the pins after eleven passes (M4 spacing
+# and rectangles, M5 end-of-line keep-outs of the vias onto them).
 set bus_ly [expr {$bus_channel_ly + 1.0}]
+set bus_m4_pitch 0.192
+set bus_m6_pitch 0.128
 for {set bit 0} {$bit < 288} {incr bit} {
   if {$bit % 2 == 0} {
     set layer M4
-    set y [expr {$bus_ly + ($bit / 2) * 0.096}]
+    set y [expr {$bus_ly + ($bit / 2) * $bus_m4_pitch}]
   } else {
     set layer M6
-    set y [expr {$bus_ly + ($bit / 2) * 0.128}]
+    set y [expr {$bus_ly + ($bit / 2) * $bus_m6_pitch}]
   }
   place_pin -pin_name bus_in_data\[$bit\] -layer $layer -location [list 0 $y] -pin_size {0.096 0.032} -force_to_die_boundary
   place_pin -pin_name bus_out_data\[$bit\] -layer $layer -location [list $die_width $y] -pin_size {0.096 0.032} -force_to_die_boundary
 }
-set bus_uy [expr {$bus_ly + 144 * 0.128}]
+set bus_uy [expr {$bus_ly + 144 * max($bus_m4_pitch, $bus_m6_pitch)}]
 place_pin -pin_name bus_in_valid -layer M4 -location [list 0 $bus_uy] -pin_size {0.096 0.032} -force_to_die_boundary
 place_pin -pin_name bus_out_valid -layer M4 -location [list $die_width $bus_uy] -pin_size {0.096 0.032} -force_to_die_boundary
 
