@@ -3,9 +3,10 @@ Runs
 
 One row for each run that decided something. Stage is the last stage the run
 reached. WNS and TNS are setup figures at the slow corner (SS, 0.63 V,
-100 C) with 5% derates and 35 ps uncertainty, estimated from placement
-(no clock tree, no extracted parasitics). Hold, overflow and DRC have no
-figure before the clock tree and routing, which no run has reached yet.
+100 C) with 5% derates and 35 ps uncertainty from the flow's own session:
+estimated from placement up to P4, and with the built tree and placement or
+global-route parasitics from C1 on. Hold is the slow corner's in the flow's
+session (see :doc:`clock_tree` for the fast corner).
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +99,47 @@ figure before the clock tree and routing, which no run has reached yet.
      - 
      - 
      - :doc:`mutants`
+   * - B4
+     - 4722423
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
+   * - C1
+     - 491d325 (clock tree trial from P4)
+     - clock tree
+     - +20.1
+     - 0
+     - +14.9
+     - 
+     - 
+     - 
+     - 80,175
+     - :doc:`clock_tree`
+   * - G1
+     - 491d325 (global route trial from C1)
+     - global route
+     - +4.6
+     - 0
+     - +10.3
+     - 0
+     - 
+     - 
+     - 80,542
+     - :doc:`clock_tree`
+   * - R1
+     - b8d1fda
+     - detailed route, stopped
+     - +14.1 (global route)
+     - 0
+     - +11.0
+     - 0
+     - 1,034 markers after 11 passes
+     - 
+     - 80,869
+     - :doc:`clock_tree`
