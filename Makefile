@@ -107,12 +107,13 @@ signoff: $(FLOW_DIR)/final.gds
 	VAM_SCAN_DB=$(abspath $(FLOW_DIR))/final.odb VAM_SCAN_BUILD=$(abspath build/scan_shift_final) tests/scan_shift/run.sh
 	signoff run signoff/vam.toml -j $(THREADS)
 
-# layout picture of the placed design for the README and the run records
+# layout picture of a stage's database for the README and the run records
 .PHONY: picture
-picture: $(FLOW_DIR)/place.odb flow/picture.tcl flow/picture.py
-	PICTURE_DB=$(abspath $(FLOW_DIR))/place.odb PICTURE_TSV=$(abspath $(FLOW_DIR))/place.tsv \
+PICTURE_STAGE ?= place
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl flow/picture.py
+	PICTURE_DB=$(abspath $(FLOW_DIR))/$(PICTURE_STAGE).odb PICTURE_TSV=$(abspath $(FLOW_DIR))/$(PICTURE_STAGE).tsv \
 		openroad -no_init -no_splash -exit flow/picture.tcl
-	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/place.tsv runs/place.png
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/$(PICTURE_STAGE).tsv runs/$(PICTURE_STAGE).png
 
 # own checks and protocol models
 include tests/checks.mk

@@ -7,7 +7,7 @@ set die [$block getDieArea]
 puts $out "die\tdie\t0\t0\t[expr {[$die xMax] / double($dbu)}]\t[expr {[$die yMax] / double($dbu)}]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP" || [string match FILLER* [$master getName]]} {
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match DECAP* [$master getName]]} {
     continue
   }
   if {[$master isBlock]} {

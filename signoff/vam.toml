@@ -1,6 +1,9 @@
 include = ["signoff/vam.limits.toml", "signoff/vam.power.toml"]
 design = "design.json"
 
+# 80,000 cells flat: every tool gets twice its time-out
+patience = 2
+
 # axi_clk is clk halved from the same source, rising edges together
 related_clocks = [["clk", "axi_clk"]]
 
