@@ -54,11 +54,22 @@ foreach net [$block getNets] {
   }
 }
 
-# repair in place
+# repair in place; the cells already placed are locked, so that only new cells
+# move and the neighbours' pin access stays as the router found it
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 puts [format "hold after the repair: %.1f ps" [sta::worst_slack -min]]
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 puts "cells added: [expr {[llength [$block getInsts]] - [dict size $places]}]"
 
 # wires of every net whose pins changed or moved are taken off, so that the
@@ -100,6 +111,32 @@ foreach vt $vt_tags {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-  -save_guide_updates -verbose 1
+# A pin can lose its access point next to a new cell (DRT-1231) on a net that
+# was not touched. Its net's wires are then taken off too and the router runs
+# once more.
+proc route_changes {} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -save_guide_updates -verbose 1} error]
+  set messages [utl::teeStringEnd]
+  return [list $failed $error $messages]
+}
+lassign [route_changes] failed error messages
+if {$failed} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+  if {![llength $pins]} {
+    error $error
+  }
+  foreach {match pin} $pins {
+    set name [string map {\\ {}} $pin]
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      puts "wires of [[$iterm getNet] getName] taken off for $name"
+    }
+  }
+  lassign [route_changes] failed error messages
+  if {$failed} {
+    error $error
+  }
+}
 write_db $eco_db
