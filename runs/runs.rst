@@ -143,3 +143,25 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 80,869
      - :doc:`clock_tree`
+   * - R2
+     - 7747729 (final stage on the routed database, ECO stopped)
+     - GDS
+     - +41.0 (extracted)
+     - 0
+     - +2.7
+     - 0
+     - 0 markers after 13 passes
+     - 52.83%
+     - 80,599
+     - :doc:`routing`
+   * - S1
+     - 7747729, sign-off of R2
+     - whole sign-off
+     - +41.0
+     - 0
+     - -24.2 (shift, FF)
+     - 
+     - drc pass
+     - 
+     - 80,599
+     - :doc:`routing`

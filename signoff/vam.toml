@@ -38,6 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL leaves scan_in unread and ties scan_out low"
 
+# a release decrements the count of a segment, so the page bits of the old location go unread
+[[allow]]
+what = "unread_input"
+names = ["rls_old[0]", "rls_old[1]", "rls_old[2]", "rls_old[3]", "rls_old[4]", "rls_old[5]", "rls_old[6]", "rls_old[7]", "rls_old[8]", "rls_old[9]", "rls_old[10]", "rls_old[11]", "rls_old[12]", "rls_old[13]"]
+reason = "the release decrements the segment of rls_old; its page bits [13:0] carry nothing the count store needs"
+
 [[rebuilt]]
 committed = "signoff/vam.power.toml"
 built = "build/flow/vam.power.toml"
