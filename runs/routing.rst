@@ -103,3 +103,18 @@ Causes and next steps
   x = 63 um, and the count macros). The drop is more than twice the limit, so
   the grid above M6 and the feed points need to be denser.
 - The picture of the final layout is ``runs/final.png``.
+
+Sign-off S2
+-----------
+
+S2 is the same whole run on the same layout after the ``[[allow]]`` entry and
+the rewritten ``signoff/pending`` (commit a8f623b), again with ``--record``
+(``runs/signoff.csv``). It took 19 minutes and ended::
+
+    SIGNOFF OPEN vam (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal S1's: setup slack +41.0 ps, hold -24.2 ps, power 154.7 mW
+(126.8 mW of it the macros' Liberty power and the specification's macro
+power), drop 4.75%, clock-pin slew 98.3 ps, port skew 25.5 ps, utilization
+52.83%, 0 router and 0 judged DRC markers (69,462 markers of the 17 rules
+that stock blocks break too are not judged).

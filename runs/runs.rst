@@ -165,3 +165,14 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 80,599
      - :doc:`routing`
+   * - S2
+     - a8f623b, sign-off of R2
+     - whole sign-off, OPEN
+     - +41.0
+     - 0
+     - -24.2 (shift, FF)
+     - 
+     - drc pass
+     - 52.83%
+     - 80,599
+     - :doc:`routing`

@@ -18,7 +18,8 @@ unit's cells in a color of its own. Fill and decap cells are left out.
 
 **Status: not signed off.** The design is routed and streamed to GDS, and a
 whole run of the sign-off command (S2) has a result for every check in both
-modes. Hold misses of up to 24 ps, one slew pin, clock-pin slew on six bus
+modes: SIGNOFF OPEN, 25 checks passed, with ir, slack, clocks and electrical
+open. Hold misses of up to 24 ps, one slew pin, clock-pin slew on six bus
 registers and the static IR drop (4.7% against 2%) are open and listed in
 `signoff/pending`.
 
@@ -34,7 +35,7 @@ registers and the static IR drop (4.7% against 2%) are open and listed in
 | hold at SS, TT and FF | no negative slack | -24.2 ps worst (shift, FF), 0.5 to 7 ps elsewhere | S1 |
 | static IR drop, VDD and VDDS | at most 2% | VDD 4.69%, VSS 4.75%, VDDS passes | S1 |
 | power | | 154.7 mW (workload, TT) | S1 |
-| utilization | 52% | 50.15% at the floorplan, 52.16% placed, 52.83% routed | floorplan.rpt, P5, R2 final.rpt |
+| utilization | 52% | 50.15% at the floorplan, 52.16% placed, 52.83% routed | floorplan.rpt, P5, S2 |
 | outline | 1.5:1, long side east-west | see the RTL freeze below | |
 | SLVT share | at most 32% of cells | 28.10% | R2 final.rpt |
 | signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | R2 |
