@@ -1,4 +1,4 @@
-.PHONY: synth floorplan pdn scan place cts grt route eco final gds views flow-ci check-floorplan-fault
+.PHONY: synth floorplan pdn scan place cts grt route eco final gds views flow-ci check-floorplan-fault check-supply-fault
 
 # implementation flow
 FLOW_DIR ?= build/flow
@@ -48,11 +48,11 @@ $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(SDC) $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/vt.tcl $(SDC) $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/vt.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,grt,flow/grt.tcl flow/vt.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/hold.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,grt,flow/grt.tcl flow/hold.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_repair.tcl flow/vt.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,final,flow/final.tcl $(SDC) constraints/flow_test.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_repair.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,final,flow/final.tcl $(SDC) $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,gds,flow/gds.py))
 $(eval $(call content_stamp,views,flow/views.tcl $(SDC) $(FLOW_SETTINGS)))
 
@@ -73,21 +73,32 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb $(STAMPS)/scan.sha
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb $(STAMPS)/place.sha
 	$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl
 
+# after the tree and at global route, hold repair at the fast corner alone,
+# one mode a session
+HOLD = VAM_HOLD_STAGE=$(1) VAM_HOLD_MODE=$(2) VAM_HOLD_INPUT=$(abspath $(FLOW_DIR))/$(3).odb \
+	VAM_HOLD_OUTPUT=$(abspath $(FLOW_DIR))/$(4).odb $(OPENROAD) -log $(FLOW_DIR)/$(1)_hold_$(2).log flow/hold.tcl
+
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl
+	$(call HOLD,cts,func,cts_setup,cts_func)
+	$(call HOLD,cts,shift,cts_func,cts)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(STAMPS)/grt.sha
 	$(OPENROAD) -log $(FLOW_DIR)/grt.log flow/grt.tcl
+	$(call HOLD,grt,func,grt_setup,grt_func)
+	$(call HOLD,grt,shift,grt_func,grt)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(STAMPS)/route.sha
 	$(OPENROAD) -log $(FLOW_DIR)/route.log flow/route.tcl
 
-# hold repair one corner a session, fast first, then one routing session
+# hold repair one corner and mode a session, fast first, then one routing session
+ECO_REPAIR = VAM_ECO_CORNER=$(1) VAM_ECO_MODE=$(2) VAM_ECO_INPUT=$(abspath $(FLOW_DIR))/$(3).odb \
+	$(OPENROAD) -log $(FLOW_DIR)/eco_$(1)_$(2).log flow/eco_repair.tcl
+
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(STAMPS)/eco.sha
-	VAM_ECO_CORNER=fast VAM_ECO_INPUT=$(abspath $(FLOW_DIR))/route.odb \
-		$(OPENROAD) -log $(FLOW_DIR)/eco_fast.log flow/eco_repair.tcl
-	VAM_ECO_CORNER=slow VAM_ECO_INPUT=$(abspath $(FLOW_DIR))/eco_fast.odb \
-		$(OPENROAD) -log $(FLOW_DIR)/eco_slow.log flow/eco_repair.tcl
+	$(call ECO_REPAIR,fast,func,route)
+	$(call ECO_REPAIR,fast,shift,eco_fast_func)
+	$(call ECO_REPAIR,slow,func,eco_fast_shift)
 	$(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(STAMPS)/final.sha
@@ -109,6 +120,13 @@ check-floorplan-fault: $(FLOW_DIR)/place.odb tests/check_floorplan.tcl tests/cas
 	! VAM_CHECK_DB=$(abspath $(FLOW_DIR))/floorplan_fault.odb $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_DIR)/floorplan_fault.log
 	grep -q "FAIL u_bank0/u_ram0/u_macro and u_bank0/u_ram1/u_macro are R0 and R0" $(FLOW_DIR)/floorplan_fault.log
 	grep -q "FAIL 1 ports off their edge or the bus channel: {bus_in_data\[0\] (west)}" $(FLOW_DIR)/floorplan_fault.log
+
+# the supply check of the power grid, ECO and final stages must stop on a via
+# that joins the sensor rail to VDD
+check-supply-fault: $(FLOW_DIR)/pdn.odb flow/settings.tcl tests/cases/supply_short.tcl
+	! $(OPENROAD) tests/cases/supply_short.tcl > $(FLOW_DIR)/supply_short.log 2>&1
+	grep -q "^short: VDD wire on M6 at .* touches VDDS" $(FLOW_DIR)/supply_short.log
+	grep -q "1 supply shapes touch the sensor rail" $(FLOW_DIR)/supply_short.log
 
 # the whole sign-off: the design rebuilt to GDS, the project's own checks on the
 # final layout, then the command itself, which reads build/flow

@@ -23,11 +23,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */thermal_droop_sensor]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */thermal_droop_sensor]
 
-# test inputs are held low in function; the flow leaves them free so that shift paths get hold repair too
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
-}
+# test inputs are held low in function
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # boundary
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

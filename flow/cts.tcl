@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set cts_db $build_dir/cts.odb
+set cts_db $build_dir/cts_setup.odb
 
 # the platform's clock wire estimate is 51 ohm/um; the tree is routed on M5 and up
 set_wire_rc -clock -layer M5
@@ -343,7 +343,6 @@ write_db $build_dir/cts_balanced.odb
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints
-read_sdc $project_dir/constraints/flow_test.sdc
 check_constrained
 estimate_parasitics -placement
 report_clock_skew -digits 1
@@ -353,11 +352,9 @@ foreach clock {clk axi_clk sns_clk} {
   }
 }
 
-# timing repair after the tree
+# setup repair after the tree; hold follows at the fast corner alone
 set cts_setup_margin 10
-set cts_hold_margin 15
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
 estimate_parasitics -placement
 trim_slvt
 detailed_placement
@@ -372,8 +369,6 @@ foreach net {VDD VSS VDDS} {
 estimate_parasitics -placement
 report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/reports/cts_setup.rpt
-report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/reports/cts_hold.rpt
 report_clock_skew -digits 1 > $build_dir/reports/cts_skew.rpt
 set report [open $build_dir/reports/cts.rpt w]
 set cells 0
@@ -395,16 +390,9 @@ foreach clock {clk axi_clk sns_clk} {
     puts $report [format "mean_arrival_%s_%s_ps %.1f" $clock $corner [mean_clock_arrival $clock $corner]]
   }
 }
-foreach corner {slow fast} {
-  puts $report "setup_wns_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -max]]"
-  puts $report "hold_wns_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -min]]"
-}
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-foreach corner {slow fast} {
-  puts $report "func_setup_wns_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -max]]"
-  puts $report "func_hold_wns_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -min]]"
-}
+# hold at the fast corner is read in the hold sessions that follow
+puts $report "func_setup_wns_slow_ps [format %.1f [sta::worst_slack -corner slow -max]]"
+puts $report "func_hold_wns_slow_ps [format %.1f [sta::worst_slack -corner slow -min]]"
 foreach corner {slow fast} {
   dict for {pin offset} [macro_clock_offsets $corner] {
     puts $report [format "macro_clock_%s_%s_ps %.1f" $pin $corner $offset]
@@ -413,7 +401,5 @@ foreach corner {slow fast} {
 close $report
 puts [read [set report [open $build_dir/reports/cts.rpt]]]
 close $report
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
 
 write_db $cts_db

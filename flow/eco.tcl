@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-set repaired_db $build_dir/eco_slow.odb
+set repaired_db $build_dir/eco_slow_func.odb
 set eco_db $build_dir/eco.odb
 
 file delete -force $build_dir/reports/eco_drc.rpt
@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 # the nets that the repair sessions left without wires; each must have the
 # global route that its session gave it
 set unrouted {}
-foreach corner {fast slow} {
-  set net_list [open $build_dir/eco_${corner}_nets.txt]
+foreach session {fast_func fast_shift slow_func} {
+  set net_list [open $build_dir/eco_${session}_nets.txt]
   foreach name [split [string trim [read $net_list]] \n] {
     set net [$block findNet $name]
     if {$name eq "" || $net eq "NULL" || [$net getWire] ne "NULL"} {
@@ -26,80 +26,8 @@ foreach corner {fast slow} {
 }
 puts "nets to route: [llength $unrouted]"
 
-# supply vias above M5 near the sensor rail that land on another supply's wire
-# A via of the sensor rail on the sensor's M6 pin row also overlapped a VDD
-# strap of the core grid 0.3 um away (run R3, a short of VDD to VDDS in
-# sign-off). Such vias are taken out; the rail keeps its other vias.
-proc supply_boxes {net_name layer_name} {
-  set boxes {}
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [near_rail $box] && [[$box getTechLayer] getName] eq $layer_name} {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $boxes
-}
-set supplies {VDD VSS VDDS}
-set supply_cache [dict create]
-set removed 0
-set rail_x0 1e12
-set rail_y0 1e12
-set rail_x1 -1e12
-set rail_y1 -1e12
-foreach swire [[$block findNet VDDS] getSWires] {
-  foreach box [$swire getWires] {
-    set rail_x0 [expr {min($rail_x0, [$box xMin])}]
-    set rail_y0 [expr {min($rail_y0, [$box yMin])}]
-    set rail_x1 [expr {max($rail_x1, [$box xMax])}]
-    set rail_y1 [expr {max($rail_y1, [$box yMax])}]
-  }
-}
-proc near_rail {box} {
-  return [expr {[$box xMax] > $::rail_x0 && [$box xMin] < $::rail_x1 && [$box yMax] > $::rail_y0 && [$box yMin] < $::rail_y1}]
-}
-foreach net_name $supplies {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] || ![near_rail $box]} {
-        continue
-      }
-      set via [$box getBlockVia]
-      if {$via eq "NULL"} {
-        set via [$box getTechVia]
-      }
-      if {[[$via getBottomLayer] getName] ni {M6 M7 M8}} {
-        continue
-      }
-      set hit 0
-      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-        foreach other $supplies {
-          if {$other eq $net_name} {
-            continue
-          }
-          if {![dict exists $supply_cache $other,[$layer getName]]} {
-            dict set supply_cache $other,[$layer getName] [supply_boxes $other [$layer getName]]
-          }
-          foreach wire [dict get $supply_cache $other,[$layer getName]] {
-            lassign $wire x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-              set hit 1
-            }
-          }
-        }
-      }
-      if {$hit} {
-        lassign [$box getViaXY] x y
-        puts [format "%s via at (%.3f, %.3f) on another supply's wire taken out" $net_name \
-          [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-}
-puts "supply vias taken out: $removed"
+# the sensor rail stays apart from VDD and VSS
+check_supply_separation
 
 # the placer fills beside each threshold flavour with that flavour's cells
 set fill_cells {}

@@ -1,14 +1,16 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/vt.tcl
 
-# One corner a session. With both corners loaded the sensor clock takes the
-# slow corner's latency up to its divider at the fast corner too, and the
-# repair then chases hold misses at the sensor registers that sign-off never
-# sees. The fast session runs first on the routed database, the slow one on
-# its result.
+# One corner and one mode a session, as sign-off reads them. With both
+# corners loaded the sensor clock takes the slow corner's latency up to its
+# divider at the fast corner too, and the repair then chases hold misses at the
+# sensor registers that sign-off never sees. The fast sessions run first on
+# the routed database, the slow one on their result.
 set corner [setting_from_env VAM_ECO_CORNER fast]
+set mode [setting_from_env VAM_ECO_MODE func]
+set session ${corner}_$mode
 set input_db [setting_from_env VAM_ECO_INPUT $build_dir/route.odb]
-set output_db [setting_from_env VAM_ECO_OUTPUT $build_dir/eco_$corner.odb]
+set output_db [setting_from_env VAM_ECO_OUTPUT $build_dir/eco_$session.odb]
 
 read_db $input_db
 suppress_message STA 1111
@@ -25,19 +27,19 @@ read_spef $build_dir/route.spef
 set_timing_derate -early [expr {1.0 - $setup_derate}]
 set_timing_derate -late [expr {1.0 + $setup_derate}]
 set ::clock_tree_built 1
+set sdc_file $project_dir/constraints/$mode.sdc
 read_constraints
-read_sdc $project_dir/constraints/flow_test.sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 proc report_eco {label} {
-  puts [format "%s, %s corner: setup %.1f ps, hold %.1f ps" $label $::corner \
+  puts [format "%s, %s corner, %s mode: setup %.1f ps, hold %.1f ps" $label $::corner $::mode \
     [sta::worst_slack -max] [sta::worst_slack -min]]
   report_check_types -max_slew -max_capacitance -violators
 }
 report_eco "before the repair"
-report_checks -path_delay min -group_path_count 20 -format end > $build_dir/reports/eco_${corner}_hold_before.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $build_dir/reports/eco_${session}_hold_before.rpt
 
 # pins and places before the repair
 proc net_pins {net} {
@@ -141,7 +143,7 @@ foreach net [$block getNets] {
   }
 }
 puts "cells moved or added: [dict size $moved], nets to route again: [llength $unrouted] ($rerouted taken off here)"
-set net_list [open $build_dir/eco_${corner}_nets.txt w]
+set net_list [open $build_dir/eco_${session}_nets.txt w]
 puts $net_list [join $unrouted \n]
 close $net_list
 check_placement -verbose

@@ -49,7 +49,7 @@ set m7_offset [expr {fmod($center_x - 2.7 - $core_lx, $m7_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.600
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr {5.4 - $m7_width}] -offset $m7_offset -starts_with POWER
@@ -57,7 +57,9 @@ add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch \
   -spacing [expr {$top_pitch / 2.0 - $top_width}] -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch \
   -spacing [expr {$top_pitch / 2.0 - $top_width}] -offset $m9_offset -starts_with POWER
-add_pdn_connect -grid core -layers {M1 M2}
+# A cut every 0.54 um joins the two rails. The default array put 4.5 million
+# cuts on V1, and the detailed router held them in every worker (41 GB in run R3).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # the default cut arrays break the via spacing rules above M6
@@ -164,7 +166,14 @@ foreach geometry [[$sensor_inst findITerm VDDS] getGeometries] {
   set rect [lindex $geometry 1]
   lappend sensor_rail_pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
-dict set windows M6 $sensor_rail_pins
+proc on_sensor_rail_pin {box} {
+  foreach pin $::sensor_rail_pins {
+    if {[box_overlaps $box $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # A via joins the rail only where both of its layers are in a window; one that
 # touches a window on either layer elsewhere would short the two rails.
@@ -185,11 +194,13 @@ foreach swire [$vdd getSWires] {
       }
       set bottom_area [window_touched $bottom $box]
       set top_area [window_touched $top $box]
-      if {$bottom_area eq "" && $top_area eq "" || $bottom eq "M6" && $top_area eq ""} {
+      if {$bottom_area eq "" && $top_area eq ""} {
         continue
       }
+      # M6 stays VDD, so only a via on the sensor's own rail pin joins the rail.
+      # The core grid's M6 straps pass 0.3 um from those pins (run R3).
       if {$bottom eq "M6"} {
-        set joins [expr {$bottom_area ne "" && [box_inside $box $top_area]}]
+        set joins [expr {[on_sensor_rail_pin $box] && [box_inside $box $top_area]}]
       } else {
         set joins [expr {$bottom_area ne "" && $top_area ne "" && [box_inside $box $bottom_area] && [box_inside $box $top_area]}]
       }
@@ -263,6 +274,7 @@ global_connect -force
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_power_grid -net VDDS
+check_supply_separation
 
 # bump footprints on the M9 straps, for the drop analysis: points along each
 # strap of the bump's rail under its pad

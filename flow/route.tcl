@@ -20,7 +20,7 @@ check_placement -verbose
 
 # detailed routing
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/maze.log \
-  -save_guide_updates -drc_report_iter_step 5 -verbose 1
+  -save_guide_updates -drc_report_iter_step 1 -verbose 1
 write_db $route_db
 
 # parasitics for the timing repair on the routed database, extracted after the

@@ -126,6 +126,7 @@ set tap_share 0.0045
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set grt_layer_adjustment 0.25
 
 # scan
 set scan_chain_count 8
@@ -141,3 +142,80 @@ set place_density 0.60
 set setup_derate 0.05
 set slvt_share_target 0.30
 set vt_swap_min_slack 150.0
+
+# supplies: no shape of the sensor rail may touch a VDD or VSS shape on the
+# same layer; a stage that finds one stops
+proc supply_shapes {net_name {area {}} {layer_names {}}} {
+  set shapes {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[llength $area]} {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+          continue
+        }
+      }
+      if {![$box isVia]} {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] wire]
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[llength $layer_names] && [[$via getBottomLayer] getName] ni $layer_names &&
+          [[$via getTopLayer] getName] ni $layer_names} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      foreach cut [$via getBoxes] {
+        lappend shapes [list [[$cut getTechLayer] getName] [expr {$x + [$cut xMin]}] [expr {$y + [$cut yMin]}] \
+          [expr {$x + [$cut xMax]}] [expr {$y + [$cut yMax]}] "via [$via getName]"]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc check_supply_separation {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rail [supply_shapes VDDS]
+  if {[llength $rail] == 0} {
+    error "VDDS has no shapes"
+  }
+  set layers {}
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach shape $rail {
+    lassign $shape layer lx ly ux uy
+    dict lappend layers $layer [lrange $shape 1 4]
+    set x0 [expr {min($x0, $lx)}]
+    set y0 [expr {min($y0, $ly)}]
+    set x1 [expr {max($x1, $ux)}]
+    set y1 [expr {max($y1, $uy)}]
+  }
+  set shorts 0
+  foreach net_name {VDD VSS} {
+    foreach shape [supply_shapes $net_name [list $x0 $y0 $x1 $y1] [dict keys $layers]] {
+      lassign $shape layer lx ly ux uy kind
+      if {![dict exists $layers $layer]} {
+        continue
+      }
+      foreach box [dict get $layers $layer] {
+        lassign $box rx0 ry0 rx1 ry1
+        if {$ux >= $rx0 && $lx <= $rx1 && $uy >= $ry0 && $ly <= $ry1} {
+          puts [format "short: %s %s on %s at (%.3f, %.3f) - (%.3f, %.3f) touches VDDS" $net_name $kind $layer \
+            [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] [expr {double($ux) / $dbu}] [expr {double($uy) / $dbu}]]
+          incr shorts
+          break
+        }
+      }
+    }
+  }
+  if {$shorts > 0} {
+    error "$shorts supply shapes touch the sensor rail"
+  }
+  puts "supply separation: VDDS apart from VDD and VSS on [dict size $layers] layers"
+}
