@@ -74,7 +74,39 @@ bus stage (``u_bus``)     288 gated data registers and a free-running valid
                           register
 ========================= ====================================================
 
-The cell count of each unit from synthesis is kept in the run records.
+Cell count
+~~~~~~~~~~
+
+The specification estimated about 48,000 cells for these units before the
+clock tree and repair, and about 50,000 for the block. Synthesis of the
+frozen RTL (run R3) gives 76,622 cells, and the plan takes that count in
+place of the estimate:
+
+=============================== ========== =========== ===========
+unit                            estimate   synthesized without
+                                                       buffers
+                                                       and ties
+=============================== ========== =========== ===========
+front end (``u_front``)         4,000      5,942       5,363
+map banks (``u_bank0-3``)       4 x 6,500  38,932      35,472
+south queue (``u_south``)       4,500      9,527       8,863
+count store (``u_count``)       7,000      14,081      12,388
+victim picker (``u_picker``)    3,000      5,359       5,061
+register block (``u_regs``)     3,000      2,043       1,874
+sensor control (``u_sensor``)   300        110         104
+bus stage (``u_bus``)           600        579         579
+reset (``u_reset``)                        30          21
+top level                                  19          10
+total                           48,000     76,622      69,735
+=============================== ========== =========== ===========
+
+The count includes 12,150 flops and leaves out the 24 macros and the
+sensor. Most of the growth is in the queues and count banks, whose stored
+bits each need a flop and a hold mux, and does not scale with the ways. At 8
+ways the macros and the routed cells of S4 cover 35,956 um2, against about
+31,700 um2 for 24 macros and 50,000 cells, while 4 ways would give about
+23,400 um2 (estimated from the synthesis W1). The associativity therefore
+stays at 8.
 
 Data path and latency
 ---------------------
@@ -252,9 +284,11 @@ count macro area           2,247 um2
 Utilization is counted as cells, taps and macros over the core, on the
 placed design after scan insertion and before the clock tree. The cell area
 from the first synthesis, with scan flops and taps added, sets the core at
-52%. The plan's estimate of about 7,500 um2 of cells and 24,800 um2 of
-macros gives a core of about 62,000 um2, about 305 x 203 um at 1.5:1. The
-final figures are in the run records.
+52%. In the floorplan report of R3 the synthesized netlist has 9,388 um2 of
+cells. With 886 um2 for the scan flops, 516 um2 allowed for repair, 307 um2
+of taps and 24,817 um2 of macros and sensor, the core is 321.84 x 213.84 um
+(68,822 um2) at 1.5:1, 50.15% at the floorplan and 52.18% expected after
+placement. The final figures are in the run records.
 
 Each map bank occupies one quadrant as a row of four macros in two facing
 pairs. The left macro of a pair is mirrored (MY), so that its M4 pins face

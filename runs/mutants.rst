@@ -162,3 +162,73 @@ branch coverage               99.4%                99.4%
 items with this bench, on the synthesized netlist and on the final netlist of
 run R2, so the new phases, the one with ``test_mode`` high included, also
 pass on both netlists.
+
+The count bank age counter
+--------------------------
+
+The survivor is number 91 of the draw of S4: in ``u_count.bank[6].u_bank``
+the term ``~slot[0].valid`` of the clear of ``age`` is stuck at 0. Its effect
+was followed on the RTL and on a copy of the RTL with this one change (bank 6
+alone, as drawn). Both ran the 12 runs of the bench in Verilator 5.046, built
+by hand outside the command, and every output port was compared in every
+cycle. All 24 runs pass.
+
+In the design a lone update that enters an empty queue on edge E0 finds
+``age`` at 0, because the clear acts on E0 while the head is still empty.
+``age`` reaches 15 on E15, the head is issued in the cycle after E15, the
+word is read on E16 and the lane is written on E19. An update of the same
+segment that arrives before E16 is merged into the entry. A second entry, a
+sealed entry, and the side lane waiting for the bank (CLOSE, COUNT_DAT, a
+victim's clear) all issue the head at once.
+
+In the mutant ``age`` is not cleared while the queue is empty. It keeps
+counting from the last issue and stops at 15, so an update that enters a
+queue that has issued nothing for 15 cycles is read on E1 and written on
+E4, 15 edges early. After a shorter gap it waits for the rest of the 15
+cycles. An update that the design would have merged into the entry arrives
+after the entry has left and forms an entry of its own. When nothing else
+issues it, that entry is written on E20, one edge after the design's merged
+entry. The order of each segment's updates is the same, and only the write
+edges, the merging, and the read slots left to the victim scan change.
+
+The ports see those edges in three places, and the specification bounds
+none of them:
+
+- Victim count. In ``test=gc`` a decrement of segment 118 (bank 6, word 14)
+  reached the bank's queue 8 cycles before the scan read that word. The design read the word before its write and later
+  offered segment 118 with ``vic_count`` 4. The mutant had written it 5
+  cycles before the read and offered 3. The next decrement, 400 cycles after
+  the read, is shown by neither. Yotei-VAM interface, Victim, defines
+  ``vic_count`` as the count read during the scan and excludes only
+  decrements that arrive after that read. Its Counts section fixes the order
+  of a segment's updates but gives no time by which an update takes effect,
+  so both values are allowed. The bench's check that ``vic_count`` is not
+  below the segment's count holds for both.
+- STATUS. In ``test=regs`` a decrement of segment 6 at count zero entered
+  bank 6 in cycle c. The STATUS read answered at c + 10 returned 0x248
+  (QUEUED) from the design and 0x260 (COUNT_ERROR, no QUEUED) from the
+  mutant. The design wrote the word at c + 19, and its poll ended 16 cycles
+  after the mutant's. The Registers section defines QUEUED as a count update
+  pending and gives no time for it to clear.
+- Merging. An increment and a decrement of one segment at a limit, less
+  than 16 cycles apart, are one sum of zero in the design and two updates in
+  the mutant, one of them refused with COUNT_ERROR. The Counts section lets
+  the block merge updates of one segment or not, so both outcomes are
+  allowed. This follows from the RTL and did not occur in the runs. Bank 6
+  issued 470 entries in ``test=gc`` in both designs.
+
+An indirect count read does not see the mutant. CLOSE and COUNT_DAT reach
+the bank through the side lane, whose waiting flag issues the head at once
+in both designs, and the access is admitted only as the queue empties, so
+the word returned and the edge of the answer are the same. In ``test=regs``
+the COUNT_DAT write of segment 6 just before the decrement was issued on the
+same edge in both designs, although the mutant's ``age`` stood at 15. The
+ten runs other than ``test=gc`` and ``test=regs`` were identical at every
+port in every cycle.
+
+A check could catch the mutant only through a time by which an update must,
+or must not, take effect, or through the merge. The specification gives
+neither, so the bench is unchanged and the mutant stays a survivor. ``signoff run signoff/vam.toml --only design,bench``
+passed on this checkout (bench 16 of 16 items, ``updates_per_kcycle`` 991),
+and the mutation figures stay at 29 of 30 and 18 of 20 from S4. The mutants
+check was not run again.
