@@ -147,6 +147,7 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl flow/picture.py
 # own checks and protocol models
 include tests/checks.mk
 include tests/scan_shift/scan_shift.mk
+include tests/clock_figures/clock_figures.mk
 include model/murphi/model.mk
 
 # continuous integration, the README's test command

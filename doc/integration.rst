@@ -1,0 +1,379 @@
+Yotei-VAM integration notes
+===========================
+
+Yotei-VAM is handed to chip integration as one hard block, ``vam``, built flat
+in ASAP7 with 16 map macros, 8 count macros and the thermal and droop sensor
+at its center. The top sees a rectangle with signal pins on all four edges,
+power pins on M9, two clocks that rise together, two synchronous resets, eight
+scan chains and a 288-bit bus that passes from west to east through one
+register stage. What happens at the ports and registers is specified in the
+interface document (Yotei-VAM interface), and the structure and its margins
+in the design plan (Yotei-VAM design plan).
+
+Every figure names the run that made it. Run R3 is the routed database that
+sign-off S4 passed, and the pin, bump and sensor positions below are read from
+its final layout. The clock figures were read from R3's final database and
+its extracted parasitics by ``make clock-figures``
+(``tests/clock_figures/run.sh``), one corner in each OpenSTA session.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 326.16 x 218.16 um (71,155 um2) with its origin at
+the lower left corner, and the core sits 2.16 um inside the die on every side
+(run R3). The long side runs east-west. Signals inside the block are routed
+on M2 to M7, and M8 and M9 carry only the power mesh, so the top routes no
+signal over the block.
+
+Signal pins are placed by edge and interface (run R3). The positions are in
+block coordinates, along the edge. The abstract LEF holds every pin with its
+shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 43 8 10 24
+
+   * - edge
+     - pins
+     - ports
+     - layer
+     - pitch
+     - span
+   * - north
+     - 233
+     - host write, relocation, segment supply, completion, victim, sensor
+       sideband, ``clk``, ``rst_n``
+     - M5
+     - 0.096 um
+     - x = 134.32 to 218.12 um
+   * - south
+     - 237
+     - miss request, writeback, release, test
+     - M5
+     - 0.096 um
+     - x = 141.52 to 198.16 um
+   * - west
+     - 145
+     - even bits of ``bus_in_data``, ``bus_in_valid``
+     - M4
+     - 0.192 um
+     - y = 87.18 to 114.83 um
+   * - west
+     - 144
+     - odd bits of ``bus_in_data``
+     - M6
+     - 0.128 um
+     - y = 87.18 to 105.49 um
+   * - west
+     - 108
+     - AXI4-Lite, ``axi_clk``, ``axi_rst_n``
+     - M6
+     - 0.128 um
+     - y = 115.34 to 129.04 um
+   * - east
+     - 145
+     - even bits of ``bus_out_data``, ``bus_out_valid``
+     - M4
+     - 0.192 um
+     - y = 87.18 to 114.83 um
+   * - east
+     - 144
+     - odd bits of ``bus_out_data``
+     - M6
+     - 0.128 um
+     - y = 87.18 to 105.49 um
+
+``clk`` is at x = 163.50 um on the north edge and ``axi_clk`` at y = 119.31 um
+on the west edge. The test ports (``test_mode``, ``scan_en``, ``scan_in``,
+``scan_out``) lie together at x = 182.5 to 184.1 um on the south edge. The bus
+input and output pins of one bit face each other across the block at the same
+height.
+
+Power
+-----
+
+The block has three supply pins, all on M9: ``VDD`` and ``VSS`` at 0.7 V and
+0 V, and the sensor rail ``VDDS`` at 0.7 V. Every standard cell and SRAM macro
+is on ``VDD`` and ``VSS``. ``VDDS`` feeds the sensor alone, and the sensor's
+ground joins the common ``VSS``.
+
+M8 and M9 are covered by alternating ``VDD`` and ``VSS`` straps, 1.4 um wide
+with a pair every 5.0 um (M9 vertical, M8 horizontal). ``VDD`` straps on M9
+are centered at x = 3.053 um and every 5.0 um after it, and ``VSS`` straps
+2.5 um from them. The top connects to the M9 straps only, through bump pads
+of 16 um on a lattice of 50 um for each net (run R3):
+
+========= =========================================== ======
+net       bump centers (um)                           bumps
+========= =========================================== ======
+``VDD``   x = 38.053 + 50 i (i = 0 to 5),             28
+          y = 9.083 + 50 j (j = 0 to 4), without the
+          two ``VDDS`` sites
+``VSS``   x = 13.053 + 50 i (i = 0 to 6),             28
+          y = 34.083 + 50 j (j = 0 to 3)
+``VDDS``  (138.053, 109.083) and (188.053, 109.083)   2
+========= =========================================== ======
+
+The block's drop analysis takes the straps of each pad's net under the pad as
+ideal sources, so the top must place its pads at these sites, and the figures
+below hold for that arrangement. The two ``VDDS`` bumps sit on sites of the
+``VDD`` lattice beside the sensor. Under each of them the M9
+straps are ``VDDS``, one M8 strap carries ``VDDS`` from one bump to the other,
+and the M7 strap over the sensor takes it down to the sensor's pins on M6.
+Each piece keeps 1 um from the ``VDD`` around it, and no via joins the two
+rails. The top must feed ``VDDS`` from its own supply and never join it to
+``VDD``. The sensor draws 0.4 mA (0.28 mW) from ``VDDS``.
+
+The specification allows 2% static drop (14 mV) on ``VDD`` and on ``VDDS``.
+Because the drops of the block and of the top add, the limit is shared. The
+block's figure counts from the bump pads inward, and the top keeps the rest
+of the 2% for the package, the bumps and any redistribution above M9:
+
+========== ==================== ======================
+net        block, run R3 / S4   left for the top
+========== ==================== ======================
+``VDD``    1.39% (9.75 mV)      0.61% (4.25 mV)
+``VSS``    1.25% (8.75 mV)      0.75% (5.25 mV)
+``VDDS``   0.49% (3.4 mV)       1.51% (10.6 mV)
+========== ==================== ======================
+
+The block's drop was computed at 154.6 mW (the workload run at TT, sign-off
+S4), of which 126.8 mW are in the SRAM macros. The share left for the top
+follows the block's figure of the run that is handed off.
+
+Clocks
+------
+
+``clk`` has a period of 1.176 ns (850 MHz). ``axi_clk`` has twice that period
+(425 MHz) and comes from the same source, so every rising edge of ``axi_clk``
+coincides with a rising edge of ``clk`` at the ports. Every path between the
+two clocks is a register-to-register path timed by STA. ``sns_clk`` is made
+inside the block by dividing ``clk`` by 16 (50% duty cycle) and is not a port.
+In test mode a clock mux puts ``clk`` in its place. In scan shift both clock
+ports carry a 100 MHz test clock.
+
+The insertion delay below is the arrival of the rising edge at each sink from
+the clock port, taken midway between the early and the late arrival under the
+5% derate of the mode's constraints. The sinks are the register clock pins and
+the macro clock pins of each tree. The clock gate of the bus stage and the
+divider's top bit, which is the root of ``sns_clk``, are left out. Skew is the
+latest sink less the earliest. Run R3, function mode:
+
+=========== ====== ====== ======== ======== ======== ======
+clock       corner sinks  min (ps) mean     max      skew
+=========== ====== ====== ======== ======== ======== ======
+``clk``     SS     12,055 320.3    345.7    384.5    64.2
+``clk``     FF     12,055 177.7    202.8    248.5    70.9
+``axi_clk`` SS     108    384.7    387.7    390.4    5.7
+``axi_clk`` FF     108    224.1    226.2    228.3    4.2
+``sns_clk`` SS     19     566.8    568.8    569.2    2.4
+``sns_clk`` FF     19     317.5    318.9    319.2    1.7
+=========== ====== ====== ======== ======== ======== ======
+
+The ``clk`` sinks are 12,023 registers and the clock pins of the 24 SRAM
+macros (32 pins). The ``sns_clk`` sinks are the 18 sensor registers and the
+sensor's clock pin, and their insertion delay includes the ``clk`` tree up to
+the divider. In scan shift the ``clk`` tree also takes the sensor domain
+through the test clock mux (12,075 sinks). Its mean is 345.8 ps at SS and
+202.9 ps at FF, and its latest sinks are the sensor registers at 438.4 ps
+(SS) and 257.3 ps (FF). ``axi_clk`` reads the same in both modes.
+
+Note that in an OpenSTA session with ``scan_en`` held at 1, no rising edge
+reaches the 288 bus data registers behind the bus clock gate, because the
+kit's clock gate then loses its unconditional arc to the conditional ones,
+which carry the falling edge only. Their shift arrivals were therefore read
+with ``scan_en`` free, and every other sink was checked to read the same.
+
+Phase between ``clk`` and ``axi_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two trees meet in the register block. A crossing pair is an ``axi_clk``
+register and a ``clk`` register joined by logic in either direction. The
+phase of a pair is the ``clk`` arrival at its ``clk`` register less the
+``axi_clk`` arrival at its ``axi_clk`` register, both from aligned port edges.
+Run R3, function mode:
+
+========================== ====== ====== ======== ======== ======== ======== ========
+direction                  corner pairs  min (ps) mean     max      setup    hold
+                                                                    slack    slack
+========================== ====== ====== ======== ======== ======== ======== ========
+``axi_clk`` to ``clk``     SS     2,681  -40.4    -34.9    -28.4    +194.9   +135.7
+``axi_clk`` to ``clk``     FF     2,681  -27.1    -22.2    -16.2    +617.2   +73.6
+``clk`` to ``axi_clk``     SS     73     -34.9    -32.3    -27.1    +696.3   +68.9
+``clk`` to ``axi_clk``     FF     73     -22.4    -19.8    -15.8    +899.7   +27.5
+========================== ====== ====== ======== ======== ======== ======== ========
+
+``axi_clk`` therefore reaches the crossing registers about 35 ps (SS) and
+22 ps (FF) after ``clk``. The slack columns are the worst of the paths between
+the crossing registers, with the specification's uncertainty and derate
+already taken.
+
+The top must deliver the two rising edges together at the ports. Any offset
+between them adds to the phase above. An ``axi_clk`` edge that comes late
+takes setup from the paths into ``clk`` and hold from the paths into
+``axi_clk``, and one that comes early does the opposite, so the crossings
+allow:
+
+=========== ============================= =============================
+corner      ``axi_clk`` early by at most  ``axi_clk`` late by at most
+=========== ============================= =============================
+SS          135.7 ps                      68.9 ps
+FF          73.6 ps                       27.5 ps
+=========== ============================= =============================
+
+The top must keep the ``axi_clk`` port edge within 73.6 ps before and 27.5 ps
+after the ``clk`` port edge (run R3). In scan shift the hold side is the same
+and setup has nearly the whole 10 ns period.
+
+Resets
+------
+
+Both resets are synchronous to their clocks and active low. Neither has an
+asynchronous path, and the top must meet their port budgets like any other
+input.
+
+=============== =========== ================================ ==========================
+port            clock       resets                           minimum length
+=============== =========== ================================ ==========================
+``rst_n``       ``clk``     the core and the sensor domain   48 ``clk`` cycles
+``axi_rst_n``   ``axi_clk`` the AXI4-Lite side and the       4 ``axi_clk`` cycles
+                            ``clk`` side of the register
+                            transfer
+=============== =========== ================================ ==========================
+
+The ``rst_n`` length covers the port register and the reset tree, the first
+cycle, in which the divider is cleared, and two ``sns_clk`` periods for the
+sensor registers. Every ready output falls at the first edge after a reset is
+sampled low and rises only when the logic behind it has left reset. The bus
+stage and the AXI4-Lite transfer logic are not reset by ``rst_n``.
+
+A core reset discards the map cache, the counts, the open and buffered
+segments and every request in flight. Before ``rst_n`` is asserted, software
+must bring the block to rest:
+
+1. Clear ``CTRL.INTAKE``.
+2. Write ``COMMAND.FLUSH``.
+3. Wait until ``STATUS`` shows ``FLUSH_DONE`` set, ``QUEUED`` clear and
+   ``OUTSTANDING`` clear.
+
+After the reset the block clears every map and count word in 256 cycles with
+``STATUS.INIT`` set. Software may then restore counts and closed flags
+through ``COUNT_SEG`` and ``COUNT_DAT`` before it sets ``CTRL.INTAKE``.
+
+Scan
+----
+
+Every register is a scan register. The chains are stitched by location after
+placement, and chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+===== =========== ===========
+chain clock       length
+===== =========== ===========
+0-5   ``clk``     1,721 each
+6     ``clk``     1,716
+7     ``axi_clk`` 108
+===== =========== ===========
+
+The lengths are those of run R3 (12,150 registers). The sensor registers are
+on the ``clk`` chains and shift through the test clock mux. In scan shift both
+clock ports carry a 100 MHz test clock with ``test_mode`` and ``scan_en`` held
+at 1, and every port has 3,000 ps outside of the 10 ns period. In function
+both test inputs are held at 0.
+
+Port budgets
+------------
+
+The port delays are counted from the mean clock arrival at the block's
+registers, so each budget holds when the top clocks its register at the other
+end of the path at the block's mean insertion delay (``clk`` 345.7 ps at SS
+and 202.8 ps at FF, ``axi_clk`` 387.7 ps and 226.2 ps, run R3). A top register
+clocked later than that takes the difference out of the budget. With 35 ps of
+setup uncertainty the function mode leaves:
+
+============================= ================ ========================
+interface                     outside          inside
+============================= ================ ========================
+north, in and out             530 ps           611 ps
+south map-paging, in and out  470 ps           671 ps
+pass-through bus, both ends   650 ps           491 ps
+AXI4-Lite, in and out         1,176 ps         1,141 ps of the
+                                               2,352 ps cycle
+============================= ================ ========================
+
+The block's constraints assume that every input is driven by a
+``BUFx2_ASAP7_75t_R`` and that every output drives 10 fF. Every ready output
+comes from a register, and no path runs from a north input to a north
+output, because the two budgets together leave about 80 ps. For the same
+reason the top must not drive a north input from a north output through
+logic alone.
+
+Pass-through bus
+----------------
+
+``bus_in_valid`` and ``bus_in_data[287:0]`` enter on the west edge and leave
+as ``bus_out_valid`` and ``bus_out_data[287:0]`` on the east edge exactly one
+``clk`` cycle later. The stage has no ready and no reset. ``bus_out_valid``
+follows ``bus_in_valid`` at all times, also while ``rst_n`` is low, so no beat
+is lost in a core reset. ``bus_out_data`` changes only after a cycle with
+``bus_in_valid`` high, since the 288 data registers sit behind one clock gate
+enabled by ``bus_in_valid``. Both ends have 650 ps outside.
+
+Sensor keep-out
+---------------
+
+The sensor (8.046 x 12.150 um) is placed at (159.030, 103.008) um (run R3),
+so its center is at (163.053, 109.083) um, within 0.03 um of the center of
+the outline. No cell lies within 5 um of it, in the box from (154.030, 98.008)
+to (172.076, 120.158) um. Its view obstructs M1 to M5 over the macro, so no
+signal is routed over it below M6. Its ``VDDS`` region is described under
+Power. All of this lies inside the block, and the top's only duty there is to
+place the two ``VDDS`` bumps and keep ``VDD`` off them.
+
+Estimates
+---------
+
+The kit gives the two SRAM macros a single typical view, which every corner
+reads. The constraints derate them by 10% instead of 5% to allow for that.
+Every figure that rests on that view is an estimate:
+
+- setup and hold of the paths to and from the macros at SS and FF
+- the arrivals at the macro clock pins in the clock figures
+- the macro power, which is the specification's figure added to the power of
+  the macro's view, and with it the block's power and static drop
+
+The sensor's views carry the analog team's single figures at every corner
+and get the same 10% derate.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off views from the final database in
+``FLOW_DIR`` (``build/flow``) into ``HANDOFF_DIR`` (``build/handoff``).
+``CORNER`` stands for ``slow``, ``typical`` and ``fast``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``final.gds``
+     - layout
+   * - ``vam.lef``
+     - abstract with the signal pins, the power pins and the obstructions
+   * - ``vam_CORNER.lib``
+     - timing model at SS, TT or FF, each written in a session with only that
+       corner loaded
+   * - ``final.v``
+     - netlist without taps and fill
+   * - ``final_physical.v``
+     - netlist with every cell
+   * - ``final.spef``
+     - extracted parasitics
+   * - ``vam_func_CORNER.sdc``, ``vam_shift_CORNER.sdc``
+     - constraints of each mode at each corner, standing alone
+   * - ``MANIFEST``
+     - the stage and the commit that made each file
+
+The timing models are written without the constraints' input driver, so the
+top adds its own. They have not been read back into a top-level run.
