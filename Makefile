@@ -129,12 +129,14 @@ check-supply-fault: $(FLOW_DIR)/pdn.odb flow/settings.tcl tests/cases/supply_sho
 	grep -q "1 supply shapes touch the sensor rail" $(FLOW_DIR)/supply_short.log
 
 # the whole sign-off: the design rebuilt to GDS, the project's own checks on the
-# final layout, then the command itself, which reads build/flow
+# final layout, the command itself, which reads build/flow, then the hand-off
+# views and their read-back
 .PHONY: signoff
 signoff: $(FLOW_DIR)/final.gds
 	test "$(abspath $(FLOW_DIR))" = "$(abspath build/flow)"
 	VAM_SCAN_DB=$(abspath $(FLOW_DIR))/final.odb VAM_SCAN_BUILD=$(abspath build/scan_shift_final) tests/scan_shift/run.sh
 	signoff run signoff/vam.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory handoff check-views THREADS=$(THREADS)
 
 # layout picture of a stage's database for the README and the run records
 .PHONY: picture
@@ -148,6 +150,7 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl flow/picture.py
 include tests/checks.mk
 include tests/scan_shift/scan_shift.mk
 include tests/clock_figures/clock_figures.mk
+include flow/handoff.mk
 include model/murphi/model.mk
 
 # continuous integration, the README's test command

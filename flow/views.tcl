@@ -1,32 +1,37 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] handoff_libs.tcl]
 
 # hand-off views of the final database: the abstract, and a timing model for
-# one corner a session, since with both corners loaded the fast model takes
+# one corner a session, since with several corners loaded the fast model takes
 # the slow corner's clock latency up to the sensor clock's divider
 set corner [setting_from_env VAM_VIEW_CORNER slow]
-file mkdir $build_dir/views
+set view_dir [file normalize [setting_from_env VAM_VIEW_DIR $build_dir/views]]
+file mkdir $view_dir
 
 read_db $build_dir/final.odb
-suppress_message STA 1111
-suppress_message STA 1140
-suppress_message STA 1212
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
+read_corner_libraries $corner
 read_spef $build_dir/final.spef
 
-# The port drivers belong to the integrator, and a model written with them
-# counts the driving cell into every input arc. The SDC's set_driving_cell is
-# skipped while it is read.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+# The port drivers and loads belong to the integrator. A model written with the
+# SDC's driving cell counts it into every input arc, and write_timing_model
+# keeps the SDC's set_load, which it then counts into every clock-to-output
+# table on top of the load the table is looked up at (22 to 31 ps at the slow
+# corner on R3's database). Both commands are skipped while the SDC is read.
+set boundary {set_driving_cell set_load}
+foreach command $boundary {
+  rename $command sdc_$command
+  proc $command {args} {}
+}
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_constraints
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+foreach command $boundary {
+  rename $command {}
+  rename sdc_$command $command
+}
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
+# the writer sets the port delays and the derates aside
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
