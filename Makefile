@@ -1,4 +1,4 @@
-.PHONY: synth floorplan pdn scan place cts grt route eco final gds views flow-ci check-floorplan-fault check-supply-fault
+.PHONY: synth floorplan pdn scan place cts grt route eco final gds views flow-ci check-floorplan-fault check-supply-fault check-fanout-fault
 
 # implementation flow
 FLOW_DIR ?= build/flow
@@ -127,6 +127,12 @@ check-supply-fault: $(FLOW_DIR)/pdn.odb flow/settings.tcl tests/cases/supply_sho
 	! $(OPENROAD) tests/cases/supply_short.tcl > $(FLOW_DIR)/supply_short.log 2>&1
 	grep -q "^short: VDD wire on M6 at .* touches VDDS" $(FLOW_DIR)/supply_short.log
 	grep -q "1 supply shapes touch the sensor rail" $(FLOW_DIR)/supply_short.log
+
+# the placement stage must stop on a net that reaches thousands of pins unbuffered
+check-fanout-fault: $(FLOW_DIR)/place.odb flow/settings.tcl tests/cases/unbuffered_scan_en.tcl
+	! $(OPENROAD) tests/cases/unbuffered_scan_en.tcl > $(FLOW_DIR)/unbuffered_scan_en.log 2>&1
+	grep -q "^net scan_en drives 12151 data pins" $(FLOW_DIR)/unbuffered_scan_en.log
+	grep -q "1 nets over 200 data pins" $(FLOW_DIR)/unbuffered_scan_en.log
 
 # the whole sign-off: the design rebuilt to GDS, the project's own checks on the
 # final layout, the command itself, which reads build/flow, then the hand-off

@@ -19,8 +19,15 @@ buffer_ports
 global_placement -timing_driven -density $place_density
 
 # electrical repair
+# Both modes hold scan_en and test_mode constant, and the repair leaves a
+# constant net as it is: in the trial run of the first closing commit scan_en
+# reached 12,151 pins from one port buffer. The case analysis is lifted for
+# the repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+check_fanout
 
 estimate_parasitics -placement
 trim_slvt

@@ -143,6 +143,30 @@ set setup_derate 0.05
 set slvt_share_target 0.30
 set vt_swap_min_slack 150.0
 
+# a net that reaches more than this many data pins was left without buffers
+set fanout_limit 200
+proc check_fanout {} {
+  set failed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![$iterm isClocked]} {
+        incr loads
+      }
+    }
+    if {$loads > $::fanout_limit} {
+      puts "net [$net getName] drives $loads data pins"
+      incr failed
+    }
+  }
+  if {$failed} {
+    error "$failed nets over $::fanout_limit data pins"
+  }
+}
+
 # supplies: no shape of the sensor rail may touch a VDD or VSS shape on the
 # same layer; a stage that finds one stops
 proc supply_shapes {net_name {area {}} {layer_names {}}} {
