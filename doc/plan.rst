@@ -336,7 +336,8 @@ VDDS.
 ========= ============================== =========================================
 layer     straps                         joins
 ========= ============================== =========================================
-M1, M2    0.018 um rails on every row     M2 to M5 by via stacks
+M1, M2    0.018 um rails on every row,    M2 to M5 by via stacks
+          joined by V1 every 0.54 um
 M5        0.12 um, a pair every 5.4 um    M4 pins of the map macros
 M5        0.12 um, a pair every 1.35 um   M4 pins of the count macros
 M6        0.288 um, a pair every 5.4 um
@@ -350,6 +351,10 @@ and the drop was 4.7% (run R2). M8 and M9 carry no signals, so both are
 covered by alternating straps, ten pairs to a bump pitch, and every pad lands
 on two to four straps of its net. A count macro draws as much as a map macro
 from a fifth of the area, so it gets M5 straps at four times the core density.
+The core M5 pattern starts 0.6 um into the core, where every strap clears
+the ends of the macros' M4 supply pins. The M1 and M2 rails are joined by a
+cut every 0.54 um rather than a full array, which held the detailed router to
+30 GB of memory.
 
 The sensor draws 0.4 mA (0.28 mW) from VDDS at 0.7 V. VDDS is fed by two
 dedicated bumps next to the center. Under each of them the VDD straps of M9

@@ -209,3 +209,58 @@ session (see :doc:`clock_tree` for the fast corner).
      - 52.83%
      - 80,661
      - :doc:`grid_and_eco`
+   * - W1
+     - 9df37bb with WAYS 4, a copy of the RTL
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 67,450
+     - :doc:`ways`
+   * - W2
+     - 9df37bb, flat synthesis (SYNTH_HIERARCHICAL 0)
+     - synthesis, stopped at the SDC read
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 67,354
+     - :doc:`ways`
+   * - T1
+     - a89affe, trial from R3's floorplan
+     - global route
+     - +6.2
+     - 0
+     - +9.9 (FF alone, func)
+     - 0
+     - not run
+     - 
+     - 80,228
+     - :doc:`closure`
+   * - E1
+     - R3's global route, V1 rail cuts taken out
+     - detailed route, first pass, stopped
+     - 
+     - 
+     - 
+     - 
+     - 17,721 at 80% of pass 1
+     - 
+     - 
+     - :doc:`closure`
+   * - R4
+     - a89affe, from an empty build folder
+     - final stage, stopped in the antenna check
+     - 
+     - 
+     - +5.9 (FF alone, func, ECO)
+     - 0
+     - 0 markers after 8 passes
+     - 
+     - 
+     - :doc:`closure`

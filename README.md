@@ -76,30 +76,22 @@ run R3; the outline has not changed since run R2.
 
 ## Open
 
-- The power grid stage also turns a via array between a core VDD strap on M6
-  and the M7 strap over the sensor into VDDS, because it matches M6 vias to
-  the sensor's VDDS pins with its 1 um window margin; the strap passes 0.3 um
-  from a pin. The ECO stage takes that via out (two via objects in R3). The
-  corrected matching was tried on a separate power grid database (no short)
-  but has not been run through the flow.
-- The hand-off timing models are written from one corner each and have not
-  been read back into a top-level run.
-- The size rule: no associativity comes near 50,000 cells (68,056 at 4 ways,
-  79,236 at 8). WAYS stays at 8; see `runs/ways.rst`.
-- Three mutants survive the bench (29 of 30 and 18 of 20 caught); each is
-  explained in `runs/mutants.rst`.
-- In the flow's own sessions with both corners loaded, the sensor clock takes
-  the slow corner's latency up to its divider at the fast corner too, so the
-  hold repair after the tree and at global route pads the sensor registers'
-  inputs for misses that sign-off does not see (569 buffers after the tree in
-  R3). The ECO stage repairs one corner a session and does not.
+- Three mutants survive the bench (29 of 30 and 18 of 20 caught). Each is
+  followed cycle by cycle in `runs/mutants.rst`: what they change is either
+  invisible at the ports or a time that the specification does not bound.
+- In the flow's own OpenROAD sessions in shift mode, the 288 bus registers
+  behind the kit's clock gate get no rising clock edge (`scan_en` at 1 leaves
+  the gate only its falling-edge arcs), so 576 endpoints read as
+  unconstrained there and the flow's shift hold sessions do not see those
+  registers. Sign-off's shift reports do time them (its worst shift hold paths
+  end at them). The cause in the clock gate's arcs has not been analysed.
+- The hand-off models are read back against the block's own flat timing,
+  not in a top-level run, and there is no timing model of shift mode.
 - The DRC deck runs on the windows that the command draws (not the whole
   die), as the command does for every block.
 - The bank logic does not sit in the channels between facing macros, and
   the bus registers are spread between x = 51 and 285 um instead of beside the
   sensor halo; a placement region for them made global placement diverge.
-- One VSS strap on M5 overlaps the edge of `u_bank0/u_ram0` by 0.04 um
-  (PDN-0110 warnings in the power grid stage).
 - The scan shift simulation takes about 9 minutes a run and checks the
   chains' connection at zero delay, not a capture cycle.
 
@@ -107,7 +99,7 @@ run R3; the outline has not changed since run R2.
 
 | folder | contents |
 |---|---|
-| `doc/` | `plan.rst` (the design plan), `interface.rst` (ports and registers), `design_review.rst` |
+| `doc/` | `plan.rst` (the design plan), `interface.rst` (ports and registers), `integration.rst` (integration notes and hand-off), `design_review.rst` |
 | `rtl/` | the RTL, one module per file, with wrappers for the SRAMs, the clock gate and the test clock mux |
 | `model/` | the reference model (`vam_model_pkg.sv`) and the Murphi models (`murphi/`) |
 | `tb/` | the bench `vam_tb`, the project's SRAM models and the sensor model |
@@ -134,28 +126,29 @@ The test command, which CI runs:
 It runs `signoff run signoff/vam.toml --only lock,design,bench,coverage,mutants`,
 the macro-model test, the bank-level bench, the four-state reset simulation
 and the checks' self-tests, then the flow through placement with the
-floorplan and scan check, the north-path check, the SLVT share, the
-floorplan check's own fault case, the scan shift simulation with its fault
-case and `signoff run --early` on the placed database, and ends with a line
-`N passed, N failed`.
+floorplan and scan check, the north-path check, the SLVT share, the fault
+cases of the floorplan check, of the hand-off read-back, of the placement
+stage's fanout check and of the supply check, the scan shift simulation with
+its fault case and `signoff run --early` on the placed database, and ends
+with a line `N passed, N failed`.
 
-The whole sign-off, from a clean checkout to GDS and then the project's scan
-shift simulation and the command on the final database (about three
-hours on 8 threads, and 43 GB of memory in detailed routing):
+The whole sign-off, from a clean checkout to GDS, then the project's scan
+shift simulation, the command on the final database, the hand-off views and
+their read-back (about three and a half hours on 8 threads, and 30 GB of
+memory in detailed routing):
 
     make signoff
 
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
-`runs/signoff.csv`. `make views` writes the hand-off abstract
-(`build/flow/views/vam.lef`) and timing models at the slow and the fast corner
-(`vam_slow.lib`, `vam_fast.lib`), beside the GDS (`final.gds`), the netlist
-(`final.v`), the extracted parasitics (`final.spef`) and the constraints in
-`constraints/`. The ECO stage repairs hold in one session at FF and one
-at SS on the routed database, then routes the changed nets in a third.
+`runs/signoff.csv`. `make handoff` writes the hand-off views of the final
+database to `build/handoff/`, and `make check-views` reads them back; both
+are listed in `doc/integration.rst`. `make clock-figures` reads the clock
+trees' insertion delay, skew and phase on the final database.
 
 Stages one at a time: `make synth`, `floorplan`, `pdn`, `scan`, `place`,
 `cts`, `grt`, `route`, `eco`, `final` and `gds`, each in `build/flow/`
 (`FLOW_DIR=` and `THREADS=` to change; `make signoff` needs `build/flow`).
-A stage is rebuilt when the content of its scripts or inputs changes.
-`constraints/flow_test.sdc` is read by the flow alone, from the clock tree
-on, and never by the sign-off command.
+A stage is rebuilt when the content of its scripts or inputs changes. The
+flow and sign-off read the same mode files. Hold is repaired at the fast
+corner alone, one mode a session, after the tree, at global route and in the
+ECO stage, which then repairs the slow corner and routes the changed nets.
