@@ -10,22 +10,23 @@ register stage. What happens at the ports and registers is specified in the
 interface document (Yotei-VAM interface), and the structure and its margins
 in the design plan (Yotei-VAM design plan).
 
-Every figure names the run that made it. Run R3 is the routed database that
-sign-off S4 passed, and the pin, bump and sensor positions below are read from
-its final layout. The clock figures were read from R3's final database and
-its extracted parasitics by ``make clock-figures``
-(``tests/clock_figures/run.sh``), one corner in each OpenSTA session.
+Every figure names the run that made it. Run R6 is the routed database of
+release 1.0, which sign-off S6 judged, and the pin, bump and sensor positions
+below are read from its final layout (they are the same in runs R3 and R5).
+The clock figures were read from R6's final database and its extracted parasitics by
+``make clock-figures`` (``tests/clock_figures/run.sh``), one corner in each
+OpenSTA session.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 326.16 x 218.16 um (71,155 um2) with its origin at
 the lower left corner, and the core sits 2.16 um inside the die on every side
-(run R3). The long side runs east-west. Signals inside the block are routed
+(run R6). The long side runs east-west. Signals inside the block are routed
 on M2 to M7, and M8 and M9 carry only the power mesh, so the top routes no
 signal over the block.
 
-Signal pins are placed by edge and interface (run R3). The positions are in
+Signal pins are placed by edge and interface (run R6). The positions are in
 block coordinates, along the edge. The abstract LEF holds every pin with its
 shape.
 
@@ -101,7 +102,7 @@ M8 and M9 are covered by alternating ``VDD`` and ``VSS`` straps, 1.4 um wide
 with a pair every 5.0 um (M9 vertical, M8 horizontal). ``VDD`` straps on M9
 are centered at x = 3.053 um and every 5.0 um after it, and ``VSS`` straps
 2.5 um from them. The top connects to the M9 straps only, through bump pads
-of 16 um on a lattice of 50 um for each net (run R3):
+of 16 um on a lattice of 50 um for each net (run R6):
 
 ========= =========================================== ======
 net       bump centers (um)                           bumps
@@ -130,15 +131,15 @@ block's figure counts from the bump pads inward, and the top keeps the rest
 of the 2% for the package, the bumps and any redistribution above M9:
 
 ========== ==================== ======================
-net        block, run R3 / S4   left for the top
+net        block, run R6 / S6   left for the top
 ========== ==================== ======================
-``VDD``    1.39% (9.75 mV)      0.61% (4.25 mV)
-``VSS``    1.25% (8.75 mV)      0.75% (5.25 mV)
-``VDDS``   0.49% (3.4 mV)       1.51% (10.6 mV)
+``VDD``    1.51% (10.6 mV)      0.49% (3.4 mV)
+``VSS``    1.13% (7.9 mV)       0.87% (6.1 mV)
+``VDDS``   0.49% (3.45 mV)      1.51% (10.55 mV)
 ========== ==================== ======================
 
-The block's drop was computed at 154.6 mW (the workload run at TT, sign-off
-S4), of which 126.8 mW are in the SRAM macros. The share left for the top
+The block's drop was computed at 154.9 mW (the workload run at TT, sign-off
+S6), of which 126.8 mW are in the SRAM macros. The share left for the top
 follows the block's figure of the run that is handed off.
 
 Clocks
@@ -157,26 +158,26 @@ the clock port, taken midway between the early and the late arrival under the
 5% derate of the mode's constraints. The sinks are the register clock pins and
 the macro clock pins of each tree. The clock gate of the bus stage and the
 divider's top bit, which is the root of ``sns_clk``, are left out. Skew is the
-latest sink less the earliest. Run R3, function mode:
+latest sink less the earliest. Run R6, function mode:
 
 =========== ====== ====== ======== ======== ======== ======
 clock       corner sinks  min (ps) mean     max      skew
 =========== ====== ====== ======== ======== ======== ======
-``clk``     SS     12,055 320.3    345.7    384.5    64.2
-``clk``     FF     12,055 177.7    202.8    248.5    70.9
-``axi_clk`` SS     108    384.7    387.7    390.4    5.7
-``axi_clk`` FF     108    224.1    226.2    228.3    4.2
-``sns_clk`` SS     19     566.8    568.8    569.2    2.4
-``sns_clk`` FF     19     317.5    318.9    319.2    1.7
+``clk``     SS     12,055 331.1    372.0    414.5    83.4
+``clk``     FF     12,055 184.2    218.6    268.4    84.2
+``axi_clk`` SS     108    409.9    413.5    416.8    7.0
+``axi_clk`` FF     108    238.5    241.3    243.8    5.3
+``sns_clk`` SS     19     608.9    610.5    611.0    2.2
+``sns_clk`` FF     19     343.1    344.2    344.6    1.5
 =========== ====== ====== ======== ======== ======== ======
 
 The ``clk`` sinks are 12,023 registers and the clock pins of the 24 SRAM
 macros (32 pins). The ``sns_clk`` sinks are the 18 sensor registers and the
 sensor's clock pin, and their insertion delay includes the ``clk`` tree up to
 the divider. In scan shift the ``clk`` tree also takes the sensor domain
-through the test clock mux (12,075 sinks). Its mean is 345.8 ps at SS and
-202.9 ps at FF, and its latest sinks are the sensor registers at 438.4 ps
-(SS) and 257.3 ps (FF). ``axi_clk`` reads the same in both modes.
+through the test clock mux (12,075 sinks). Its mean is 372.2 ps at SS and
+218.7 ps at FF, and its latest sinks are the sensor registers at 490.2 ps
+(SS) and 284.6 ps (FF). ``axi_clk`` reads the same in both modes.
 
 Note that in an OpenSTA session with ``scan_en`` held at 1, no rising edge
 reaches the 288 bus data registers behind the bus clock gate, because the
@@ -191,20 +192,20 @@ The two trees meet in the register block. A crossing pair is an ``axi_clk``
 register and a ``clk`` register joined by logic in either direction. The
 phase of a pair is the ``clk`` arrival at its ``clk`` register less the
 ``axi_clk`` arrival at its ``axi_clk`` register, both from aligned port edges.
-Run R3, function mode:
+Run R6, function mode:
 
 ========================== ====== ====== ======== ======== ======== ======== ========
 direction                  corner pairs  min (ps) mean     max      setup    hold
                                                                     slack    slack
 ========================== ====== ====== ======== ======== ======== ======== ========
-``axi_clk`` to ``clk``     SS     2,681  -40.4    -34.9    -28.4    +194.9   +135.7
-``axi_clk`` to ``clk``     FF     2,681  -27.1    -22.2    -16.2    +617.2   +73.6
-``clk`` to ``axi_clk``     SS     73     -34.9    -32.3    -27.1    +696.3   +68.9
-``clk`` to ``axi_clk``     FF     73     -22.4    -19.8    -15.8    +899.7   +27.5
+``axi_clk`` to ``clk``     SS     2,681  -44.4    -35.3    -28.1    +184.0   +126.4
+``axi_clk`` to ``clk``     FF     2,681  -24.7    -19.8    -14.1    +620.6   +62.6
+``clk`` to ``axi_clk``     SS     73     -38.0    -31.7    -28.4    +670.9   +80.9
+``clk`` to ``axi_clk``     FF     73     -19.9    -16.3    -13.8    +864.8   +35.2
 ========================== ====== ====== ======== ======== ======== ======== ========
 
 ``axi_clk`` therefore reaches the crossing registers about 35 ps (SS) and
-22 ps (FF) after ``clk``. The slack columns are the worst of the paths between
+20 ps (FF) after ``clk``. The slack columns are the worst of the paths between
 the crossing registers, with the specification's uncertainty and derate
 already taken.
 
@@ -217,12 +218,12 @@ allow:
 =========== ============================= =============================
 corner      ``axi_clk`` early by at most  ``axi_clk`` late by at most
 =========== ============================= =============================
-SS          135.7 ps                      68.9 ps
-FF          73.6 ps                       27.5 ps
+SS          126.4 ps                      80.9 ps
+FF          62.6 ps                       35.2 ps
 =========== ============================= =============================
 
-The top must keep the ``axi_clk`` port edge within 73.6 ps before and 27.5 ps
-after the ``clk`` port edge (run R3). In scan shift the hold side is the same
+The top must keep the ``axi_clk`` port edge within 62.6 ps before and 35.2 ps
+after the ``clk`` port edge (run R6). In scan shift the hold side is the same
 and setup has nearly the whole 10 ns period.
 
 Resets
@@ -274,7 +275,7 @@ chain clock       length
 7     ``axi_clk`` 108
 ===== =========== ===========
 
-The lengths are those of run R3 (12,150 registers). The sensor registers are
+The lengths are those of run R6 (12,150 registers). The sensor registers are
 on the ``clk`` chains and shift through the test clock mux. In scan shift both
 clock ports carry a 100 MHz test clock with ``test_mode`` and ``scan_en`` held
 at 1, and every port has 3,000 ps outside of the 10 ns period. In function
@@ -285,8 +286,8 @@ Port budgets
 
 The port delays are counted from the mean clock arrival at the block's
 registers, so each budget holds when the top clocks its register at the other
-end of the path at the block's mean insertion delay (``clk`` 345.7 ps at SS
-and 202.8 ps at FF, ``axi_clk`` 387.7 ps and 226.2 ps, run R3). A top register
+end of the path at the block's mean insertion delay (``clk`` 372.0 ps at SS
+and 218.6 ps at FF, ``axi_clk`` 413.5 ps and 241.3 ps, run R6). A top register
 clocked later than that takes the difference out of the budget. With 35 ps of
 setup uncertainty the function mode leaves:
 
@@ -321,7 +322,7 @@ enabled by ``bus_in_valid``. Both ends have 650 ps outside.
 Sensor keep-out
 ---------------
 
-The sensor (8.046 x 12.150 um) is placed at (159.030, 103.008) um (run R3),
+The sensor (8.046 x 12.150 um) is placed at (159.030, 103.008) um (run R6),
 so its center is at (163.053, 109.083) um, within 0.03 um of the center of
 the outline. No cell lies within 5 um of it, in the box from (154.030, 98.008)
 to (172.076, 120.158) um. Its view obstructs M1 to M5 over the macro, so no
@@ -375,5 +376,16 @@ Hand-off files
    * - ``MANIFEST``
      - the stage and the commit that made each file
 
-The timing models are written without the constraints' input driver, so the
-top adds its own. They have not been read back into a top-level run.
+The timing models are written without the constraints' input driver and
+output load, so the top adds its own. ``make check-views`` reads the folder
+back: every LEF pin must lie at the place and on the layer of the routed
+DEF's pin, the LEF outline must equal the die, each port's setup, hold and
+clock-to-output figure in each model must lie within 2% or 5 ps of the flat
+timing of the block at that corner, and the hand-off SDC of each mode must
+give the worst setup and hold slack that the mode's own SDC gives on the final
+netlist and SPEF. On R6's database (run R6, after S6) ``make check-views``
+passed with no failure: the LEF pins matched the DEF, the 3,404 port figures of
+each model lay within 0.001 ps of the flat timing at SS, TT and FF, and the
+hand-off SDC gave the same worst setup and hold slack as the mode's own in
+both modes at every corner. The models have not been read into a
+top-level run, and shift mode has no model.

@@ -264,3 +264,58 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - :doc:`closure`
+   * - R5
+     - 6b88784, from an empty build folder
+     - GDS
+     - +20.4 (extracted)
+     - 0
+     - +5.4 (func, FF)
+     - 0
+     - 0 markers after 10 passes
+     - 53.22%
+     - 81,818
+     - :doc:`closure`
+   * - S5
+     - 6b88784, sign-off of R5
+     - whole sign-off, FAIL
+     - +20.4
+     - 0
+     - +5.4 (func, FF)
+     - 
+     - drc pass; clock-pin slew 68.1 ps at TT on one pin
+     - 53.22%
+     - 81,818
+     - :doc:`closure`
+   * - R6
+     - da2986e, R5's folder, rebuilt from the ECO stage
+     - GDS
+     - +20.4 (extracted)
+     - 0
+     - +5.5 (FF, both modes)
+     - 0
+     - 0 markers (ECO routing)
+     - 53.22%
+     - 81,818
+     - :doc:`closure`
+   * - S6
+     - da2986e, sign-off of R6
+     - whole sign-off, PASS
+     - +20.4 (extracted)
+     - 0
+     - +5.5 (FF, both modes)
+     - 
+     - drc pass; 0 router markers
+     - 53.22%
+     - 81,818
+     - :doc:`closure`
+   * - S7
+     - da2986e, release run on R6's database
+     - whole sign-off with the release bars, PASS
+     - +20.4
+     - 0
+     - +5.5 (FF, both modes)
+     - 
+     - drc pass; 0 router markers
+     - 53.22%
+     - 81,818
+     - :doc:`closure`

@@ -11,48 +11,82 @@ and droop sensor at its center.
 
 ![routed layout](runs/final.png)
 
-The picture is the routed design of run R3 after its ECO stage, drawn by
+The picture is the routed design of run R6, the released database, drawn by
 `flow/picture.tcl` and `flow/picture.py` (`make picture PICTURE_STAGE=final`):
 map macros dark grey, count macros lighter grey, the sensor red, and each
 unit's cells in a color of its own. Fill and decap cells are left out.
 
-**Status: signed off.** The whole run S4 of `make signoff` at commit 264f193
-(the database of run R3 after its ECO stage) ended with SIGNOFF PASS: 29 checks passed in both modes at SS, TT
-and FF, and frozen, antenna, levels, faults and record were not applicable.
-The project's scan shift simulation passed on the same database (8 chains,
-12,150 registers). `signoff/pending` is empty and has been removed.
+## Release 1.0
+
+**Status: signed off.** Release 1.0 is the commit that adds this section.
+Its database is that of run R6 at commit da2986e. Run R5 built the design at
+6b88784 with one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a
+fresh clone and an empty build folder in 2 h 16 min, and its sign-off S5
+failed on one clock pin (68.1 ps of slew at TT, 60 allowed). R6 ran the same
+command at da2986e in R5's folder, which rebuilt the ECO stage onward. Its
+sign-off S6 ended with SIGNOFF PASS vam: 29 passed, with frozen, antenna,
+levels, faults and record not applicable, and the outline goal included. The
+project's scan shift simulation passed on the same database (8 chains, 12,150
+registers). The release run S7, `signoff run signoff/vam.toml --release` on the same
+database, ended with SIGNOFF PASS vam: 30 passed, with frozen, antenna,
+levels and faults not applicable. A run from an empty folder at da2986e has not been made.
+The commits after da2986e change records and documents only.
+`runs/closure.rst` records R5, S5, R6 and S6.
+
+Closed in this release: every check of the command in both modes at SS, TT
+and FF; the power grid without any via between supplies and without PDN-0110;
+hold repaired at the fast corner alone, one mode a session, with the same mode
+files as sign-off; the detailed router at 30 GB instead of 41 GB; the size
+(WAYS 8, the plan's count by unit); the hand-off views and their read-back;
+the integration notes. What stays open is listed under Open below.
+
+The hand-off views are built from the final database with
+
+    make handoff        # build/handoff: GDS, LEF, Liberty, netlists, SPEF, SDC, MANIFEST
+    make check-views    # reads them back against the routed DEF and flat timing
+
+and `doc/integration.rst` describes them with the outline, pins, power,
+clocks, resets, scan and port budgets. On R6's database (run R6, after S6) `make check-views`
+passed with no failure: the LEF pins matched the DEF, the 3,404 port figures of
+each model lay within 0.001 ps of the flat timing at SS, TT and FF, and the
+hand-off SDC gave the same worst setup and hold slack as the mode's own in
+both modes at every corner.
 
 ## Targets and results
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| sustained updates on uniform LBAs | at least 700 per 1,000 cycles | 991 | S4, bench `test=workload` |
-| peak updates | 1,000 per 1,000 cycles | 1,000 | S4 |
-| host completion latency | at most 4 cycles | 3 | S4 |
+| sustained updates on uniform LBAs | at least 700 per 1,000 cycles | 991 | S6, bench `test=workload` |
+| peak updates | 1,000 per 1,000 cycles | 1,000 | S6 |
+| host completion latency | at most 4 cycles | 3 | S6 |
 | map set write latency | at most 7 cycles | 7 | `tests/bank/run.sh`, 9df37bb |
-| setup at SS, 1.176 ns | no negative slack | +44.8 ps | S4, extracted, both modes |
-| hold at SS, TT and FF | no negative slack | +6.2 ps worst (shift, FF) | S4 |
-| static IR drop, VDD and VDDS | at most 2% | VDD 1.39% (9.75 mV), VSS 1.25%, VDDS 0.49% | S4 |
-| power | | 154.6 mW (workload, TT), 126.8 mW of it in the macros | S4 |
-| clock-pin slew at TT | at most 60 ps | 44.6 ps | S4 |
-| utilization | 52% | 50.15% at the floorplan, 52.16% placed, 52.83% routed | floorplan.rpt, P5, S4 |
-| outline | 1.5:1, long side east-west | see the RTL freeze below | |
-| SLVT share | at most 32% of cells | 28.08% | R3 final.rpt |
-| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | S4 |
-| cells | about 50,000 planned; the command allows 150,000 | 69,735 without buffers and ties, 76,622 synthesized, 80,661 routed | S4 |
-| coverage | 90% of lines and branches | 99.9%, 99.4% | S4 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S4 |
+| setup at SS, 1.176 ns | no negative slack | +20.4 ps | S6, extracted, both modes |
+| hold at SS, TT and FF | no negative slack | +5.5 ps worst (FF, both modes) | S6 |
+| static IR drop, VDD | at most 2% | VDD 1.51% (10.6 mV), VSS 1.13% | S6 |
+| sensor rail static IR drop | at most 2% on VDDS, 0.4 mA from two bumps | 0.49% (3.45 mV) | S6 |
+| a sensor reading reaches its register in simulation | shown in simulation | passes on the RTL and on the synthesized and final netlists | S6, bench `test=bus,sensor` (bench and gatesim) |
+| power | | 154.9 mW (workload, TT), 126.8 mW of it in the macros | S6 |
+| clock-pin slew at TT | at most 60 ps | 55.4 ps | S6 (68.1 ps in S5) |
+| utilization | 52% | 50.15% at the floorplan, 53.22% routed | floorplan.rpt, S6 |
+| outline | 1.5:1, long side east-west, die at most 71,160 um2 | 326.16 x 218.16 um, 71,155 um2 | S6, goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 27.99% | R6 final.rpt |
+| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | S6 |
+| cells | the synthesized count by unit in the plan; the command allows 150,000 | 76,622 synthesized (69,735 without buffers and ties), 81,818 routed | S6 |
+| size | 24 SRAM macros and about 50,000 cells, about 31,700 um2 | 24 macros at 8 ways, 36,222 um2 of macros and cells (+14%); 4 ways about 23,400 um2 | S6, W1 |
+| coverage | 90% of lines and branches | 99.9%, 99.4% | S6 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S6 |
 
-In S4 every check of the command passed: lock, rebuilt, placement, size,
-structure, design, equiv, coverage, bench, crossings, grid, parasitics,
-electrical, slack, corners, lvs, power, macros, gatesim (synthesized and final
-netlists), ir, exceptions, clocks, constrained, sdc, mutants, routing, drc
-and goals. The DRC deck ran on 146 of the die's 726 windows, as the command
-draws them; the 128,988 markers of the 17 rules that stock blocks break too
-are not judged. Of the rtl check's 40,337 compare points, two (`axi_bresp[0]`
-and `axi_rresp[0]`) rest on 20,000 random cycles rather than a proof.
-`runs/grid_and_eco.rst` gives the causes and fixes of the last misses,
-`runs/runs.rst` every run, and `runs/signoff.csv` the figures of S4.
+The sensor row rests on the bench run `test=bus,sensor`: the project's model
+of the sensor drives a 12-bit code 600 ps after each `sns_clk` edge, every
+`sns_valid` pulse must carry the code of the selected mode on `sns_data`, and
+the SENSOR register read over AXI4-Lite must return it. The bench checks the
+port and the register, not the internal capture register, and the gate-level
+runs are at zero delay; the capture on `sns_clk` is covered by STA.
+
+The DRC deck ran on 146 of the die's 726 windows, as the command draws them;
+the 128,720 markers of the 18 rules that stock blocks break too are not
+judged. `runs/closure.rst` gives the causes and fixes of this release's
+changes, `runs/runs.rst` every run, and `runs/signoff.csv` the figures of S6.
 
 ## RTL freeze
 
@@ -69,10 +103,10 @@ needs a reason from a report, a review or a failing test.
 | core, width x height | 321.84 x 213.84 um (2.16 um margin) |
 | core area | 68,822 um2 |
 | utilization at the floorplan (cells before scan, taps, macros) | 50.15% |
-| utilization at the end (cells, taps, macros, no fill) | 52.83% |
+| utilization at the end (cells, taps, macros, no fill) | 53.22% |
 
-The figures come from the floorplan stage's report and from sign-off S4 on
-run R3; the outline has not changed since run R2.
+The figures come from the floorplan stage's report and from sign-off S6 on
+run R6; the outline has not changed since run R2.
 
 ## Open
 
