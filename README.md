@@ -110,6 +110,13 @@ run R6; the outline has not changed since run R2.
 
 ## Open
 
+- The signed-off database comes from R5's empty-folder run at 6b88784 with
+  the ECO stage onward rebuilt at da2986e (R6). A whole `make signoff` from an
+  empty folder at da2986e has not been run.
+- The clock tree stage moves registers far from their buffer on leaf nets
+  only; the ECO stage moves those on branch nets (two in R6).
+- Setup at SS fell from +44.8 ps (S4) to +20.4 ps (S6) on a different path,
+  and the VDD drop rose from 1.39% to 1.51%; neither change was analysed.
 - Three mutants survive the bench (29 of 30 and 18 of 20 caught). Each is
   followed cycle by cycle in `runs/mutants.rst`: what they change is either
   invisible at the ports or a time that the specification does not bound.
