@@ -1,6 +1,31 @@
 Closing run
 ===========
 
+R7 is the closing run: one ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
+at commit d58c8c0, from a fresh clone with ``build/`` linked to an empty
+folder under ``/var/cache``. The flow at d58c8c0 is that of da2986e, since
+the commits between them change records and documents only. R7 rebuilt the
+design from synthesis to GDS in 2 h, ran the scan shift simulation on the
+final database (passed, 8 chains, 12,150 registers) and the sign-off command,
+whose run S8 took 17 minutes. The detailed router peaked at 29.8 GB and the
+ECO routing session at 29.0 GB. S8 ended with::
+
+    SIGNOFF PASS vam: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The outline goal ``die_area_um2`` passed (71,155 um2 against 71,160). R7's
+final DEF and SPEF equal R6's apart from the header date, and its GDS differs
+from R6's only in the library and structure dates (13,879,019 records
+compared). S8's 22 recorded figures equal S6's, so ``runs/signoff.csv`` did
+not change. Every figure of the design below that names R6 or S6 holds for
+R7 and S8 as well (run times and memory aside).
+The command went on to build the hand-off views and read them back, with no
+failure: every one of the 1,156 LEF pins in place, the 3,404 port figures of
+each model within 0.001 ps of the flat timing at SS, TT and FF, and the
+hand-off SDC giving the worst setup and hold of the mode's own in both modes
+at every corner. R7 took 2 h 51 min in all.
+
+The runs that led to it follow.
+
 R5 is one ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` at commit
 6b88784, started from a fresh clone with ``build/`` linked to an empty folder
 under ``/var/cache``. It rebuilt the design from synthesis to GDS in 1 h 51
@@ -37,10 +62,7 @@ clock-pin slew at TT is 55.4 ps, and the goal ``die_area_um2`` passed
 (71,155 um2). ``runs/signoff.csv`` holds S6's figures. The release run S7,
 ``signoff run signoff/vam.toml --release`` on the same database, ended with
 SIGNOFF PASS vam: 30 passed, with frozen, antenna, levels and faults not
-applicable. The earlier stages did not change. A run
-from an empty folder at da2986e is expected to give R6's database, since T1
-and R4 gave identical figures at the same commit, but that run has not been
-made.
+applicable. The earlier stages did not change.
 
 Commits a89affe and 6b88784 fixed each workaround of R3 in the stage that
 caused it. The sections below give the cause, the fix and the figures before
@@ -108,7 +130,8 @@ static drop VDDS               0.49%          0.49%
 The VDD drop rose from 1.39% to 1.51%, with its worst point at the count
 macros' clock buffer ``clkbuf_macro_23`` (185.1, 85.6 um). The sparser V1
 cuts, the shifted M5 pattern and the new placement all changed in the same
-run, and their shares were not separated.
+run. :doc:`drift` estimates their shares from the sign-off's voltage maps
+(the V1 cuts about +1.2 mV on VDD), without a rerun for each change.
 
 Hold repair in the flow's sessions
 ----------------------------------
@@ -304,7 +327,9 @@ the decrement segment register of bank 0, and its report ends::
 The worst hold paths are the pass-through bus, from an input port straight
 to its register (0.2387 ns arrival against 0.2332 ns required at FF), as in
 S4, and a map macro's write data at FF. R3 had +44.8 ps of setup; R5 and R6
-have +20.4 ps on a different path, whose cause was not analysed.
+have +20.4 ps on a different path. :doc:`drift` traces the change to one AND3
+gate that R3's global-route repair had made SLVT for a neighbouring path
+(about 41 ps) and to one more tree level in R6 (14.5 ps of skew).
 
 What was not checked
 --------------------
@@ -313,12 +338,14 @@ What was not checked
   place are those after the second pass.
 - The memory trial E1 took the V1 rail cuts out altogether. The value of
   0.54 um for their pitch was not varied, and its effect on the static drop
-  was not separated from the other changes of R5.
+  was not separated from the other changes of R5 by a rerun (:doc:`drift`
+  estimates it from the voltage maps).
 - The fast-corner hold of the two-corner sessions was found misleading at SS
   too (-44.7 ps against +17.4 ps read alone), and those sessions' setup at
   SS was not compared with a session of the slow corner alone.
 - In the flow's shift sessions the 288 bus registers behind the clock gate
   get no rising clock edge (576 unconstrained endpoints), so the flow's
-  shift hold repair does not see them. Sign-off times them.
+  shift hold repair does not see them. Sign-off times them. The cause is in
+  the kit's clock gate arcs (:doc:`shift_clock_gate`).
 - The clock tree stage still moves far registers from leaf nets only; the
   ECO stage moves the rest.

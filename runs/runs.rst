@@ -319,3 +319,36 @@ session (see :doc:`clock_tree` for the fast corner).
      - 53.22%
      - 81,818
      - :doc:`closure`
+   * - R7
+     - d58c8c0 (flow of da2986e), fresh clone, empty folder, the closing run
+     - GDS
+     - +20.4 (extracted)
+     - 0
+     - +5.5 (FF, both modes)
+     - 0
+     - 0 markers (ECO routing)
+     - 53.22%
+     - 81,818
+     - :doc:`closure`
+   * - S8
+     - d58c8c0, sign-off of R7
+     - whole sign-off, PASS
+     - +20.4 (extracted)
+     - 0
+     - +5.5 (FF, both modes)
+     - 
+     - drc pass; 0 router markers
+     - 53.22%
+     - 81,818
+     - :doc:`closure`
+   * - K1
+     - 0d7d26a, timing sessions on R6's final database
+     - shift-mode hold at FF with the kit's and the edited clock gate views
+     - 
+     - 
+     - +5.5 (FF, shift, both views); bus endpoints timed 0 and 576
+     - 
+     - 
+     - 
+     - 
+     - :doc:`shift_clock_gate`

@@ -94,7 +94,7 @@ tree nor a wire.
 Effect on R6
 ------------
 
-Run G1 is a set of single-threaded OpenROAD sessions (1.6 GB each) on R6's
+Run K1 is a set of single-threaded OpenROAD sessions (1.6 GB each) on R6's
 final database, using the steps of ``flow/eco_repair.tcl`` for the fast corner
 in shift mode. They read the kit's FF libraries, ``setRC.tcl``, R6's
 ``final.spef``, the 5% derates and ``constraints/shift.sdc``. The first
@@ -105,7 +105,7 @@ tracing the gate's output through the clock buffers. The build folder is
 ``/var/cache/vam-shiftgate``.
 
 =================================== ========== ========== ========== ========
-Figure                              G1 flow    G1 libs    G1 edited  S6
+Figure                              K1 flow    K1 libs    K1 edited  S6
                                     order      first      SEQ
 =================================== ========== ========== ========== ========
 GCLK rising arrival, late           none       none       128.6 ps   
@@ -164,7 +164,7 @@ unless exactly 10 lines per file are removed, then writes the result to
 ``$build_dir/liberty`` and puts that path in the list. The TT file has to be
 written as well, because ``flow/handoff_libs.tcl`` finds the typical views by
 renaming the slow ones. The settings stamp in the ``Makefile`` would cover the
-proc. G1 tried this edit as a Tcl ``regsub``. For LVT, RVT and SLVT at FF and
+proc. K1 tried this edit as a Tcl ``regsub``. For LVT, RVT and SLVT at FF and
 SS its output equals S6's copy except for blank space.
 
 Not checked

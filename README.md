@@ -11,27 +11,29 @@ and droop sensor at its center.
 
 ![routed layout](runs/final.png)
 
-The picture is the routed design of run R6, the released database, drawn by
+The picture is the routed design of run R6, the released database (R7 rebuilt
+it unchanged), drawn by
 `flow/picture.tcl` and `flow/picture.py` (`make picture PICTURE_STAGE=final`):
 map macros dark grey, count macros lighter grey, the sensor red, and each
 unit's cells in a color of its own. Fill and decap cells are left out.
 
 ## Release 1.0
 
-**Status: signed off.** Release 1.0 is the commit that adds this section.
-Its database is that of run R6 at commit da2986e. Run R5 built the design at
-6b88784 with one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a
-fresh clone and an empty build folder in 2 h 16 min, and its sign-off S5
-failed on one clock pin (68.1 ps of slew at TT, 60 allowed). R6 ran the same
-command at da2986e in R5's folder, which rebuilt the ECO stage onward. Its
-sign-off S6 ended with SIGNOFF PASS vam: 29 passed, with frozen, antenna,
-levels, faults and record not applicable, and the outline goal included. The
-project's scan shift simulation passed on the same database (8 chains, 12,150
-registers). The release run S7, `signoff run signoff/vam.toml --release` on the same
-database, ended with SIGNOFF PASS vam: 30 passed, with frozen, antenna,
-levels and faults not applicable. A run from an empty folder at da2986e has not been made.
-The commits after da2986e change records and documents only.
-`runs/closure.rst` records R5, S5, R6 and S6.
+**Status: signed off.** Release 1.0 is the commit that adds this section,
+6c1c0da. Its database was first signed off as run R6 at da2986e (R5's folder,
+rebuilt from the ECO stage; sign-off S6). The closing run R7 then rebuilt it
+at d58c8c0, whose flow is that of da2986e, with one
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` from a fresh clone and an
+empty build folder in 2 h 26 min up to the end of sign-off. Its sign-off S8
+ended with SIGNOFF PASS vam: 29 passed, with frozen, antenna, levels, faults
+and record not applicable, and the outline goal included. The project's scan
+shift simulation passed on the same database (8 chains, 12,150 registers).
+R7's final DEF and SPEF equal R6's apart from the header date, its GDS differs
+only in the library and structure dates, and S8's recorded figures equal
+S6's, so `runs/signoff.csv` is unchanged. The release run S7,
+`signoff run signoff/vam.toml --release` on R6's database, ended with SIGNOFF
+PASS vam: 30 passed, with frozen, antenna, levels and faults not applicable.
+`runs/closure.rst` records R5 to R7 and S5 to S8.
 
 Closed in this release: every check of the command in both modes at SS, TT
 and FF; the power grid without any via between supplies and without PDN-0110;
@@ -110,22 +112,26 @@ run R6; the outline has not changed since run R2.
 
 ## Open
 
-- The signed-off database comes from R5's empty-folder run at 6b88784 with
-  the ECO stage onward rebuilt at da2986e (R6). A whole `make signoff` from an
-  empty folder at da2986e has not been run.
 - The clock tree stage moves registers far from their buffer on leaf nets
   only; the ECO stage moves those on branch nets (two in R6).
 - Setup at SS fell from +44.8 ps (S4) to +20.4 ps (S6) on a different path,
-  and the VDD drop rose from 1.39% to 1.51%; neither change was analysed.
+  and the VDD drop rose from 1.39% to 1.51%. `runs/drift.rst` traces both
+  from the kept databases (one gate's threshold and one tree level; the V1
+  rail cuts for most of the drop), but the drop shares are estimates, not
+  reruns with one change at a time.
 - Three mutants survive the bench (29 of 30 and 18 of 20 caught). Each is
   followed cycle by cycle in `runs/mutants.rst`: what they change is either
   invisible at the ports or a time that the specification does not bound.
 - In the flow's own OpenROAD sessions in shift mode, the 288 bus registers
-  behind the kit's clock gate get no rising clock edge (`scan_en` at 1 leaves
-  the gate only its falling-edge arcs), so 576 endpoints read as
-  unconstrained there and the flow's shift hold sessions do not see those
+  behind the kit's clock gate get no rising clock edge, so 576 endpoints read
+  as unconstrained there and the flow's shift hold sessions do not see those
   registers. Sign-off's shift reports do time them (its worst shift hold paths
-  end at them). The cause in the clock gate's arcs has not been analysed.
+  end at them). `runs/shift_clock_gate.rst` gives the cause: the gate's only
+  rising CLK to GCLK arc has no condition, and the timer disables it once the
+  falling arc's condition (ENA + !ENA*SE) is constant 1. Sign-off reads its
+  own SEQ copy without that condition. On R6's database, with such views, the
+  flow's view of the 576 endpoints matches S6's (run K1); the released flow
+  does not read them.
 - The hand-off models are read back against the block's own flat timing,
   not in a top-level run, and there is no timing model of shift mode.
 - The DRC deck runs on the windows that the command draws (not the whole
