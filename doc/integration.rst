@@ -363,8 +363,10 @@ Hand-off files
    * - ``vam.lef``
      - abstract with the signal pins, the power pins and the obstructions
    * - ``vam_CORNER.lib``
-     - timing model at SS, TT or FF, each written in a session with only that
-       corner loaded
+     - timing model of function mode at SS, TT or FF, each written in a
+       session with only that corner and mode loaded
+   * - ``vam_shift_CORNER.lib``
+     - timing model of scan shift at SS, TT or FF, written the same way
    * - ``final.v``
      - netlist without taps and fill
    * - ``final_physical.v``
@@ -377,15 +379,52 @@ Hand-off files
      - the stage and the commit that made each file
 
 The timing models are written without the constraints' input driver and
-output load, so the top adds its own. ``make check-views`` reads the folder
-back: every LEF pin must lie at the place and on the layer of the routed
-DEF's pin, the LEF outline must equal the die, each port's setup, hold and
-clock-to-output figure in each model must lie within 2% or 5 ps of the flat
-timing of the block at that corner, and the hand-off SDC of each mode must
-give the worst setup and hold slack that the mode's own SDC gives on the final
-netlist and SPEF. On R6's database (run R6, after S6) ``make check-views``
-passed with no failure: the LEF pins matched the DEF, the 3,404 port figures of
-each model lay within 0.001 ps of the flat timing at SS, TT and FF, and the
-hand-off SDC gave the same worst setup and hold slack as the mode's own in
-both modes at every corner. The models have not been read into a
-top-level run, and shift mode has no model.
+output load, so the top adds its own. The function models hold ``test_mode``
+and ``scan_en`` at 0. The shift models hold ``test_mode`` at 1 and leave
+``scan_en`` free. With ``scan_en`` held at 1, OpenSTA gives the 288 bus data
+registers no rising clock edge (see Clocks), so a shift model would have no
+arc at ``bus_in_data``, ``bus_out_data`` or ``scan_in[4]``, whose chain starts
+at a bus register. The clock gate's views can instead be edited as the record
+of the bus clock gate describes (``runs/shift_clock_gate.rst``). A shift model
+written at SS on R6's database with ``scan_en`` held at 1 on views edited that
+way has 3,404 figures, each the same as the hand-off model's. The hand-off
+model has 8 more, the setup and hold of ``scan_en`` itself.
+
+Each input's setup and hold are single values, taken from an ideal edge at
+the port, so they do not change with the slew that the top gives. Each output
+carries one clock-to-output table, the latest arrival. A hold check at the top
+on a path from a block output reads the same table, so it does not see the
+earliest arrival.
+
+``make check-views`` reads the folder back. Every LEF pin must lie at the
+place and on the layer of the routed DEF's pin, and the LEF outline must equal
+the die. Each port's setup, hold and clock-to-output figure in each model must
+lie within 2% or 5 ps of the flat timing of the block in that mode at that
+corner. The hand-off SDC of each mode must give the worst setup and hold slack
+that the mode's own SDC gives on the final netlist and SPEF.
+
+Each model is also read into a top-level run in OpenSTA. A generated netlist
+places ``vam`` as a cell of the model among ``DFFHQNx1_ASAP7_75t_R`` registers
+on the two clock ports. For each of ``clk`` and ``axi_clk``, registers launch
+into the three inputs with the largest flat setup figure and three more with
+the largest hold figure, and capture the three outputs with the latest
+clock-to-output figure. The top takes the clocks and uncertainty of the
+hand-off SDC and no derate. On every such path, the top-level slack must lie
+within 2% or 5 ps of the slack that the port's flat figure gives in place of
+the model's. Setup and hold are compared at the inputs, and setup alone at the
+outputs, because the flat figure of an output is its latest arrival. The flat
+figures are taken from an ideal edge at each input and with no load outside
+each output, while at the top each input is driven by a register and each
+output drives one, so a difference of a few ps is expected.
+
+On R6's database (run R6, after S6, with the hand-off remade to add the shift
+models) ``make check-views`` passed with no failure. The LEF pins matched the
+DEF. The 3,404 port figures of each function model and the 3,412 of each shift
+model lay within 0.001 ps of the flat timing at SS, TT and FF. The top-level
+runs compared 360 paths, 60 for each model. At the inputs the slack lay within
+0.002 ps of the flat figure's, and at the outputs within 1.7 ps (worst
+-1.63 ps at ``bus_out_data[29]`` at SS), which is the load of the top's
+register. The hand-off SDC gave the same worst setup and hold slack as the
+mode's own in both modes at every corner. The function models are the same
+files as those of the release hand-off. On 4 threads ``make handoff`` took
+11 minutes and ``make check-views`` 25 minutes.

@@ -14,7 +14,7 @@ HANDOFF_ENV = VAM_FLOW_DIR=$(abspath $(FLOW_DIR)) VAM_VIEW_DIR=$(abspath $(HANDO
 HANDOFF_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 HANDOFF_FILES = final.gds final.v final_physical.v final.spef vam.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),vam_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),vam_$(corner).lib vam_shift_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),vam_$(mode)_$(corner).sdc))
 
 handoff: $(HANDOFF_DIR)/MANIFEST
@@ -50,12 +50,20 @@ $(HANDOFF_DIR)/final.v: $(HANDOFF_LOGS)/flow.stamp flow/handoff_netlist.tcl $(HA
 $(HANDOFF_DIR)/final_physical.v: $(HANDOFF_DIR)/final.v
 	test -f $@
 
-# one corner a session; the slow session writes the abstract too
-$(HANDOFF_DIR)/vam_%.lib: $(HANDOFF_LOGS)/flow.stamp flow/views.tcl constraints/func.sdc $(HANDOFF_SCRIPTS)
-	$(HANDOFF_ENV) VAM_VIEW_CORNER=$* VAM_SDC=$(abspath constraints/func.sdc) \
+# one mode and one corner a session; the slow function session writes the abstract too
+HANDOFF_FUNC_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vam_$(corner).lib)
+HANDOFF_SHIFT_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vam_shift_$(corner).lib)
+
+$(HANDOFF_FUNC_MODELS): $(HANDOFF_DIR)/vam_%.lib: $(HANDOFF_LOGS)/flow.stamp flow/views.tcl constraints/func.sdc $(HANDOFF_SCRIPTS)
+	$(HANDOFF_ENV) VAM_VIEW_CORNER=$* VAM_VIEW_MODE=func VAM_SDC=$(abspath constraints/func.sdc) \
 		$(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/views_$*.log flow/views.tcl
-	$(call handoff_record,$@,views: timing model at the $* corner (flow/views.tcl))
+	$(call handoff_record,$@,views: function timing model at the $* corner (flow/views.tcl))
 	$(if $(filter slow,$*),$(call handoff_record,$(HANDOFF_DIR)/vam.lef,views: abstract (flow/views.tcl)))
+
+$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/vam_shift_%.lib: $(HANDOFF_LOGS)/flow.stamp flow/views.tcl constraints/shift.sdc $(HANDOFF_SCRIPTS)
+	$(HANDOFF_ENV) VAM_VIEW_CORNER=$* VAM_VIEW_MODE=shift VAM_SDC=$(abspath constraints/shift.sdc) \
+		$(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/views_shift_$*.log flow/views.tcl
+	$(call handoff_record,$@,views: shift timing model at the $* corner (flow/views.tcl))
 
 $(HANDOFF_DIR)/vam.lef: $(HANDOFF_DIR)/vam_slow.lib
 	test -f $@
@@ -77,14 +85,17 @@ check-views:
 	VAM_FLOW_DIR=$(abspath $(FLOW_DIR)) VAM_THREADS=$(THREADS) tests/views/run.sh \
 		$(abspath $(HANDOFF_DIR)) $(abspath $(FLOW_DIR)) $(abspath $(VIEWS_CHECK_DIR))
 
-# the check must pass a clean fixture and name a moved pin, a dropped arc and a
-# changed port budget
+# the check must pass a clean fixture and name a moved pin, a dropped arc, an
+# arc changed in the model that a top-level run reads, and a changed port budget
 VIEWS_SELFTEST_DIR ?= build/checks/views
 VIEWS_TINY = tests/views/tiny
 VIEWS_TINY_ENV = VAM_FLOW_DIR=$(abspath $(VIEWS_SELFTEST_DIR)) VIEWS_TOP=tiny VIEWS_CORNER=slow \
 	VIEWS_NETLIST=$(VIEWS_TINY)/tiny.v VIEWS_SPEF=$(VIEWS_TINY)/tiny.spef VIEWS_SDC=$(VIEWS_TINY)/tiny.sdc
 VIEWS_TINY_CHECK = python3 tests/views/check_views.py --top tiny --def $(VIEWS_TINY)/tiny.def \
-	--supply VDD --supply VSS --flat slow=$(VIEWS_SELFTEST_DIR)/flat_ports_slow.tsv
+	--supply VDD --supply VSS --flat func_slow=$(VIEWS_SELFTEST_DIR)/flat_ports_slow.tsv
+
+VIEWS_TINY_TOP_ENV = $(VIEWS_TINY_ENV) VIEWS_TOP_NETLIST=$(VIEWS_SELFTEST_DIR)/top.v VIEWS_PATHS=$(VIEWS_SELFTEST_DIR)/top_paths.tsv
+VIEWS_TINY_TOP_CHECK = python3 tests/views/check_views.py --flat func_slow=$(VIEWS_SELFTEST_DIR)/flat_ports_slow.tsv --top-level func_slow
 
 check-views-selftest:
 	mkdir -p $(VIEWS_SELFTEST_DIR)
@@ -92,14 +103,25 @@ check-views-selftest:
 		> $(VIEWS_SELFTEST_DIR)/tiny_model.log 2>&1
 	$(VIEWS_TINY_ENV) VIEWS_OUT=$(VIEWS_SELFTEST_DIR)/flat_ports_slow.tsv sta -no_init -no_splash -exit tests/views/flat_ports.tcl \
 		> $(VIEWS_SELFTEST_DIR)/flat_ports.log 2>&1
-	$(VIEWS_TINY_CHECK) --lef $(VIEWS_TINY)/tiny.lef --liberty slow=$(VIEWS_SELFTEST_DIR)/tiny_slow.lib
-	! $(VIEWS_TINY_CHECK) --lef tests/cases/views_moved_pin.lef --liberty slow=$(VIEWS_SELFTEST_DIR)/tiny_slow.lib \
+	$(VIEWS_TINY_CHECK) --lef $(VIEWS_TINY)/tiny.lef --liberty func_slow=$(VIEWS_SELFTEST_DIR)/tiny_slow.lib
+	! $(VIEWS_TINY_CHECK) --lef tests/cases/views_moved_pin.lef --liberty func_slow=$(VIEWS_SELFTEST_DIR)/tiny_slow.lib \
 		> $(VIEWS_SELFTEST_DIR)/moved_pin.log
 	grep -q "^FAIL lef pin din at M4 0 2.5 0.096 2.532; the layout has M4 0 2 0.096 2.032" $(VIEWS_SELFTEST_DIR)/moved_pin.log
 	python3 tests/cases/views_dropped_arc.py $(VIEWS_SELFTEST_DIR)/tiny_slow.lib > $(VIEWS_SELFTEST_DIR)/dropped_arc.lib
-	! $(VIEWS_TINY_CHECK) --lef $(VIEWS_TINY)/tiny.lef --liberty slow=$(VIEWS_SELFTEST_DIR)/dropped_arc.lib \
+	! $(VIEWS_TINY_CHECK) --lef $(VIEWS_TINY)/tiny.lef --liberty func_slow=$(VIEWS_SELFTEST_DIR)/dropped_arc.lib \
 		> $(VIEWS_SELFTEST_DIR)/dropped_arc.log
-	grep -q "^FAIL liberty slow: no hold arc for en from clk (rise)" $(VIEWS_SELFTEST_DIR)/dropped_arc.log
+	grep -q "^FAIL liberty func_slow: no hold arc for en from clk (rise)" $(VIEWS_SELFTEST_DIR)/dropped_arc.log
+	python3 tests/views/top_netlist.py --cell tiny --liberty $(VIEWS_SELFTEST_DIR)/tiny_slow.lib \
+		--flat $(VIEWS_SELFTEST_DIR)/flat_ports_slow.tsv --label func_slow \
+		--netlist $(VIEWS_SELFTEST_DIR)/top.v --paths $(VIEWS_SELFTEST_DIR)/top_paths.tsv
+	$(VIEWS_TINY_TOP_ENV) VIEWS_MODEL=$(VIEWS_SELFTEST_DIR)/tiny_slow.lib VIEWS_OUT=$(VIEWS_SELFTEST_DIR)/top.tsv \
+		sta -no_init -no_splash -exit tests/views/top_paths.tcl > $(VIEWS_SELFTEST_DIR)/top.log 2>&1
+	$(VIEWS_TINY_TOP_CHECK)=$(VIEWS_SELFTEST_DIR)/top.tsv
+	python3 tests/cases/views_changed_arc.py $(VIEWS_SELFTEST_DIR)/tiny_slow.lib > $(VIEWS_SELFTEST_DIR)/changed_arc.lib
+	$(VIEWS_TINY_TOP_ENV) VIEWS_MODEL=$(VIEWS_SELFTEST_DIR)/changed_arc.lib VIEWS_OUT=$(VIEWS_SELFTEST_DIR)/top_changed_arc.tsv \
+		sta -no_init -no_splash -exit tests/views/top_paths.tcl > $(VIEWS_SELFTEST_DIR)/top_changed_arc.log 2>&1
+	! $(VIEWS_TINY_TOP_CHECK)=$(VIEWS_SELFTEST_DIR)/top_changed_arc.tsv > $(VIEWS_SELFTEST_DIR)/changed_arc.log
+	grep -q "^FAIL top level func_slow: setup slack at din from clk (rise) is" $(VIEWS_SELFTEST_DIR)/changed_arc.log
 	$(VIEWS_TINY_ENV) VIEWS_OUT=$(VIEWS_SELFTEST_DIR)/sdc_constraints.tsv sta -no_init -no_splash -exit tests/views/sdc_slack.tcl \
 		> $(VIEWS_SELFTEST_DIR)/sdc_constraints.log 2>&1
 	$(VIEWS_TINY_ENV) VIEWS_SDC=tests/cases/views_budget.sdc VIEWS_OUT=$(VIEWS_SELFTEST_DIR)/sdc_budget.tsv \
@@ -108,4 +130,4 @@ check-views-selftest:
 	! python3 tests/views/check_views.py --sdc tiny=$(VIEWS_SELFTEST_DIR)/sdc_constraints.tsv,$(VIEWS_SELFTEST_DIR)/sdc_budget.tsv \
 		> $(VIEWS_SELFTEST_DIR)/budget.log
 	grep -q "^FAIL sdc tiny: setup slack at dout is" $(VIEWS_SELFTEST_DIR)/budget.log
-	@echo "check-views-selftest: the clean fixture passed; the moved pin, the dropped arc and the changed budget failed"
+	@echo "check-views-selftest: the clean fixture passed; the moved pin, the dropped arc, the changed arc and the changed budget failed"

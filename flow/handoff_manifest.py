@@ -19,14 +19,25 @@ Supplies. The timing models carry no pg_pin groups. Every signal pin belongs to
 VDD and VSS. VDDS (0.7 V) feeds only the sensor inside the block, and VSS is
 common to both supplies.
 
-Timing models (vam_CORNER.lib). Each is written by write_timing_model in an
-OpenROAD session of its own, with only that corner's libraries, on the final
-database with final.spef, in function mode (test_mode and scan_en held at 0)
-with the clocks propagated. The writer sets the port delays and the derates
-aside, and the SDC's port driver and port load are skipped, so input checks
-start from an ideal edge at the port and clock-to-output tables count only the
-load they are looked up at. The SRAMs have one typical view, which is read at
-every corner. Shift mode is not modelled.
+Timing models (vam_CORNER.lib for function, vam_shift_CORNER.lib for scan
+shift). Each is written by write_timing_model in an OpenROAD session of its
+own, with only that corner's libraries and one mode's constraints, on the
+final database with final.spef, with the clocks propagated. The writer sets
+the port delays and the derates aside, and the SDC's port driver and port load
+are skipped, so input checks start from an ideal edge at the port and
+clock-to-output tables count only the load they are looked up at. The SRAMs
+have one typical view, which is read at every corner.
+
+Function models hold test_mode and scan_en at 0. Shift models hold test_mode
+at 1 and leave scan_en free. With scan_en held at 1 the kit's clock gate keeps
+only its falling-edge arcs in OpenSTA, so the 288 bus registers behind it would
+have no clock, and the model no arc at bus_in_data, bus_out_data or scan_in[4].
+Left free, scan_en adds those arcs and setup and hold arcs of its own.
+
+Input setup and hold are single values, so they do not change with the slew
+that the top gives. Each output has one clock-to-output table, the latest
+arrival. A hold check at the top on a path from an output reads the same
+table, so it does not see the earliest arrival.
 
 Netlists. final.v leaves out the tap, fill and decap cells; final_physical.v
 holds every cell. Both are written from final.odb.

@@ -25,6 +25,7 @@ ORIENTATIONS = {
 
 failures = []
 notes = []
+flat_cache = {}
 
 
 def fail(message):
@@ -320,8 +321,8 @@ def interpolate(index, values, point):
     return y0 + (y1 - y0) * (point - x0) / (x1 - x0)
 
 
-def liberty_figures(path, corner, top):
-    text = read_text(path, f"liberty {corner}")
+def liberty_figures(path, label, top):
+    text = read_text(path, f"liberty {label}")
     if text is None:
         return None
     root = parse_liberty(text, path)
@@ -330,7 +331,7 @@ def liberty_figures(path, corner, top):
     libraries = [group for group in root[3] if group[0] == "library"]
     cells = [group for library in libraries for group in library[3] if group[0] == "cell" and group[1] == top]
     if len(cells) != 1:
-        fail(f"liberty {corner} {path}: {len(cells)} cells named {top}")
+        fail(f"liberty {label} {path}: {len(cells)} cells named {top}")
         return None
     figures = {}
     clock_pins = set()
@@ -341,7 +342,7 @@ def liberty_figures(path, corner, top):
         elif group[0] == "bus":
             pins.extend(member for member in group[3] if member[0] == "pin")
             if any(member[0] == "timing" for member in group[3]):
-                fail(f"liberty {corner}: bus {group[1]} has arcs of its own")
+                fail(f"liberty {label}: bus {group[1]} has arcs of its own")
     for pin in pins:
         name = pin[1]
         if pin[2].get("clock") == "true":
@@ -349,7 +350,7 @@ def liberty_figures(path, corner, top):
         try:
             anchor = float(pin[2].get("capacitance", "0"))
         except ValueError:
-            fail(f"liberty {corner}: pin {name} capacitance {pin[2].get('capacitance')}")
+            fail(f"liberty {label}: pin {name} capacitance {pin[2].get('capacitance')}")
             anchor = 0.0
         for timing in (group for group in pin[3] if group[0] == "timing"):
             kind = timing[2].get("timing_type", "")
@@ -359,31 +360,43 @@ def liberty_figures(path, corner, top):
                 for edge in ("rise", "fall"):
                     table = tables.get(f"{edge}_constraint")
                     if table is None:
-                        fail(f"liberty {corner}: {SETUP_HOLD_TYPES[kind]} {name} from {clock} has no {edge}_constraint")
+                        fail(f"liberty {label}: {SETUP_HOLD_TYPES[kind]} {name} from {clock} has no {edge}_constraint")
                         continue
                     figures[(SETUP_HOLD_TYPES[kind], name, clock, edge)] = numbers(table[2].get("values", ""))[0]
             elif kind == "rising_edge":
                 for edge in ("rise", "fall"):
                     table = tables.get(f"cell_{edge}")
                     if table is None:
-                        fail(f"liberty {corner}: clock_to_output {name} from {clock} has no cell_{edge}")
+                        fail(f"liberty {label}: clock_to_output {name} from {clock} has no cell_{edge}")
                         continue
                     values = numbers(table[2].get("values", ""))
                     index = numbers(table[2].get("index_1", "")) if "index_1" in table[2] else [0.0]
                     try:
                         figures[("clock_to_output", name, clock, edge)] = interpolate(index, values, anchor)
                     except ValueError as error:
-                        fail(f"liberty {corner}: clock_to_output {name}: {error}")
+                        fail(f"liberty {label}: clock_to_output {name}: {error}")
             elif kind in ("min_clock_tree_path", "max_clock_tree_path") and name in clock_pins:
                 continue
             else:
-                fail(f"liberty {corner}: pin {name} has a {kind or 'untyped'} arc from {clock or 'nothing'}, "
+                fail(f"liberty {label}: pin {name} has a {kind or 'untyped'} arc from {clock or 'nothing'}, "
                      "which flat timing does not give")
     return figures
 
 
-def flat_figures(path, corner):
-    text = read_text(path, f"flat timing {corner}")
+def session_header(label):
+    """MODE_CORNER as the timing sessions write it."""
+    mode, _, corner = label.rpartition("_")
+    return f"# mode {mode}, corner {corner}"
+
+
+def flat_figures(path, label):
+    if (path, label) not in flat_cache:
+        flat_cache[(path, label)] = read_flat_figures(path, label)
+    return flat_cache[(path, label)]
+
+
+def read_flat_figures(path, label):
+    text = read_text(path, f"flat timing {label}")
     if text is None:
         return None
     figures = {}
@@ -392,7 +405,7 @@ def flat_figures(path, corner):
     complete = False
     for number, line in enumerate(text.splitlines(), 1):
         fields = line.split("\t")
-        if line == f"# corner {corner}":
+        if line == session_header(label):
             header = True
         elif line == "# complete":
             complete = True
@@ -403,41 +416,101 @@ def flat_figures(path, corner):
         else:
             fail(f"flat timing {path}:{number}: unparsed line: {line}")
     if not header:
-        fail(f"flat timing {path}: not written for the {corner} corner")
+        fail(f"flat timing {path}: not written for {label}")
     if not complete:
         fail(f"flat timing {path}: ends early")
     if not figures:
         fail(f"flat timing {path}: no port figures")
     for port, clock in internal:
-        note(f"{corner}: {port} reaches registers on the internal clock {clock}, which the model cannot name")
+        note(f"{label}: {port} reaches registers on the internal clock {clock}, which the model cannot name")
     return figures
 
 
-def check_liberty(corner, liberty_path, flat_path, top):
-    model = liberty_figures(liberty_path, corner, top)
-    flat = flat_figures(flat_path, corner)
+def check_liberty(label, liberty_path, flat_path, top):
+    model = liberty_figures(liberty_path, label, top)
+    flat = flat_figures(flat_path, label)
     if model is None or flat is None:
         return
     worst = {}
     for key, flat_value in sorted(flat.items()):
         kind, port, clock, edge = key
         if key not in model:
-            fail(f"liberty {corner}: no {kind} arc for {port} from {clock} ({edge}); flat gives {flat_value:.1f} ps")
+            fail(f"liberty {label}: no {kind} arc for {port} from {clock} ({edge}); flat gives {flat_value:.1f} ps")
             continue
         difference = model[key] - flat_value
         allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(flat_value))
         if abs(difference) > allowed:
-            fail(f"liberty {corner}: {kind} {port} from {clock} ({edge}) is {model[key]:.1f} ps, "
+            fail(f"liberty {label}: {kind} {port} from {clock} ({edge}) is {model[key]:.1f} ps, "
                  f"flat {flat_value:.1f} ps ({difference:+.1f})")
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, port, edge, model[key], flat_value)
     for key in sorted(set(model) - set(flat)):
         kind, port, clock, edge = key
-        fail(f"liberty {corner}: {kind} arc for {port} from {clock} ({edge}) has no flat path")
+        fail(f"liberty {label}: {kind} arc for {port} from {clock} ({edge}) has no flat path")
     for kind, (difference, port, edge, model_value, flat_value) in sorted(worst.items()):
-        print(f"liberty {corner}: {kind:15s} worst {difference:+.3f} ps at {port} ({edge}): "
+        print(f"liberty {label}: {kind:15s} worst {difference:+.3f} ps at {port} ({edge}): "
               f"model {model_value:.3f}, flat {flat_value:.3f}")
-    print(f"liberty {corner}: {len(flat)} flat figures, {len(model)} model figures")
+    print(f"liberty {label}: {len(flat)} flat figures, {len(model)} model figures")
+
+
+# top-level run
+
+def top_level_paths(path, label):
+    text = read_text(path, f"top level {label}")
+    if text is None:
+        return None
+    paths, missing = {}, []
+    header = complete = False
+    for number, line in enumerate(text.splitlines(), 1):
+        fields = line.split("\t")
+        if line == session_header(label):
+            header = True
+        elif line == "# complete":
+            complete = True
+        elif fields[0] == "path" and len(fields) == 7:
+            try:
+                paths[tuple(fields[1:5])] = (float(fields[5]), float(fields[6]))
+            except ValueError:
+                fail(f"top level {path}:{number}: unparsed slack: {line}")
+        elif fields[0] == "missing" and len(fields) == 5:
+            missing.append(tuple(fields[1:5]))
+        else:
+            fail(f"top level {path}:{number}: unparsed line: {line}")
+    if not header:
+        fail(f"top level {path}: not written for {label}")
+    if not complete:
+        fail(f"top level {path}: ends early")
+    for kind, port, clock, edge in missing:
+        fail(f"top level {label}: no {kind} path at {port} from {clock} ({edge}) through the model")
+    if not paths and not missing:
+        fail(f"top level {path}: no paths")
+    return paths
+
+
+def check_top_level(label, top_path, flat_path):
+    """Each path's slack at the top against the slack that the flat figure gives."""
+    paths = top_level_paths(top_path, label)
+    flat = flat_figures(flat_path, label)
+    if paths is None or flat is None:
+        return
+    worst = None
+    for key, (slack, outside) in sorted(paths.items()):
+        kind, port, clock, edge = key
+        if key not in flat:
+            fail(f"top level {label}: {kind} path at {port} from {clock} ({edge}) has no flat figure")
+            continue
+        expected = outside - flat[key]
+        difference = slack - expected
+        allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(flat[key]))
+        if abs(difference) > allowed:
+            fail(f"top level {label}: {kind} slack at {port} from {clock} ({edge}) is {slack:.1f} ps, "
+                 f"{expected:.1f} ps with the flat figure ({difference:+.1f})")
+        if worst is None or abs(difference) > abs(worst[0]):
+            worst = (difference, key, slack, expected)
+    if worst:
+        difference, (kind, port, clock, edge), slack, expected = worst
+        print(f"top level {label}: {len(paths)} paths, worst {difference:+.3f} ps at {kind} {port} ({edge}): "
+              f"slack {slack:.3f}, with the flat figure {expected:.3f}")
 
 
 # constraints
@@ -504,8 +577,10 @@ def main():
     parser.add_argument("--obstruct", action="append", default=[],
                         help="MASTER:LAYER,LAYER: every instance must be covered on those layers")
     parser.add_argument("--macro-lef", action="append", default=[])
-    parser.add_argument("--liberty", action="append", default=[], help="CORNER=LIB")
-    parser.add_argument("--flat", action="append", default=[], help="CORNER=TSV from flat_ports.tcl")
+    parser.add_argument("--liberty", action="append", default=[], help="MODE_CORNER=LIB")
+    parser.add_argument("--flat", action="append", default=[], help="MODE_CORNER=TSV from flat_ports.tcl")
+    parser.add_argument("--top-level", action="append", default=[],
+                        help="MODE_CORNER=TSV from top_paths.tcl, read with the same label's --flat")
     parser.add_argument("--sdc", action="append", default=[],
                         help="LABEL=CONSTRAINTS_TSV,HANDOFF_TSV from sdc_slack.tcl")
     arguments = parser.parse_args()
@@ -522,9 +597,14 @@ def main():
 
     liberties = dict(entry.split("=", 1) for entry in arguments.liberty)
     flats = dict(entry.split("=", 1) for entry in arguments.flat)
-    for corner in sorted(set(liberties) | set(flats)):
-        check_liberty(corner, liberties.get(corner), flats.get(corner), arguments.top)
-        checked.append(f"liberty {corner}")
+    top_levels = dict(entry.split("=", 1) for entry in arguments.top_level)
+    for label in sorted(set(liberties) | (set(flats) - set(top_levels))):
+        check_liberty(label, liberties.get(label), flats.get(label), arguments.top)
+        checked.append(f"liberty {label}")
+
+    for label, path in top_levels.items():
+        check_top_level(label, path, flats.get(label))
+        checked.append(f"top level {label}")
 
     for entry in arguments.sdc:
         label, _, paths = entry.partition("=")

@@ -10,7 +10,19 @@ foreach command $skipped {
   rename $command sdc_$command
   proc $command {args} {}
 }
-set ::env(SIGNOFF_MODE) func
+# shift leaves scan_en free, as the model writer does
+if {$mode eq "shift"} {
+  rename set_case_analysis sdc_set_case_analysis
+  proc set_case_analysis {value ports} {
+    foreach port $ports {
+      if {[get_full_name $port] ne "scan_en"} {
+        sdc_set_case_analysis $value $port
+      }
+    }
+  }
+  lappend skipped set_case_analysis
+}
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc
 foreach command $skipped {
@@ -47,7 +59,7 @@ set_input_delay 0 -clock $launch_clock $inputs
 set_output_delay 0 -clock $launch_clock [all_outputs]
 
 set output [open $output_file w]
-puts $output "# corner $corner"
+puts $output "# mode $mode, corner $corner"
 
 # Setup at each input is the data arrival less the capture clock's latency, plus
 # the register's own margin, and hold the other way round. The arrival is the

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# read-back of the hand-off folder: flat timing sessions one at a time, then the comparison
+# read-back of the hand-off folder: flat and top-level timing sessions one at a time, then the comparison
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -28,10 +28,32 @@ session() {
 }
 
 started=$(date +%s)
-for corner in $corners; do
-  VIEWS_CORNER=$corner VIEWS_SDC=constraints/func.sdc \
-    session flat_ports_$corner sta -no_init -no_splash -exit -threads "${VAM_THREADS:-4}" tests/views/flat_ports.tcl
+for mode in $modes; do
+  for corner in $corners; do
+    VIEWS_CORNER=$corner VIEWS_MODE=$mode VIEWS_SDC=constraints/$mode.sdc \
+      session flat_ports_${mode}_$corner sta -no_init -no_splash -exit -threads "${VAM_THREADS:-4}" tests/views/flat_ports.tcl
+  done
 done
+
+# each model between kit registers in a top-level netlist of its own
+model() {
+  if [ "$1" = func ]; then echo "$handoff/vam_$2.lib"; else echo "$handoff/vam_$1_$2.lib"; fi
+}
+for mode in $modes; do
+  for corner in $corners; do
+    label=${mode}_$corner
+    if ! python3 tests/views/top_netlist.py --liberty "$(model "$mode" "$corner")" --flat "$out/flat_ports_$label.tsv" \
+        --label "$label" --netlist "$out/top_$label.v" --paths "$out/top_paths_$label.tsv" > "$out/top_netlist_$label.log"; then
+      cat "$out/top_netlist_$label.log"
+      failed=1
+      continue
+    fi
+    VIEWS_CORNER=$corner VIEWS_MODE=$mode VIEWS_MODEL=$(model "$mode" "$corner") VIEWS_TOP_NETLIST=$out/top_$label.v \
+      VIEWS_PATHS=$out/top_paths_$label.tsv VIEWS_SDC=$handoff/vam_$label.sdc \
+      session top_$label sta -no_init -no_splash -exit tests/views/top_paths.tcl
+  done
+done
+
 # sign-off times the SDCs in OpenROAD
 for mode in $modes; do
   for corner in $corners; do
@@ -49,8 +71,12 @@ arguments=(--top vam --lef "$handoff/vam.lef" --def "$flow/final.def"
   --obstruct thermal_droop_sensor:M1,M2,M3,M4,M5
   --macro-lef "$platform/lef/fakeram_256x128.lef" --macro-lef "$platform/lef/fakeregfile_128x64.lef"
   --macro-lef views/thermal_droop_sensor.lef)
-for corner in $corners; do
-  arguments+=(--liberty "$corner=$handoff/vam_$corner.lib" --flat "$corner=$out/flat_ports_$corner.tsv")
+for mode in $modes; do
+  for corner in $corners; do
+    label=${mode}_$corner
+    arguments+=(--liberty "$label=$(model "$mode" "$corner")" --flat "$label=$out/flat_ports_$label.tsv"
+      --top-level "$label=$out/top_$label.tsv")
+  done
 done
 for mode in $modes; do
   for corner in $corners; do

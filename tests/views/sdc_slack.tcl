@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] flat_session.tcl]
 
 # worst slack and the slack at every port under one SDC, as sign-off reads it
 set sdc [required_file VIEWS_SDC]
-set mode [setting_from_env VIEWS_MODE func]
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -44,15 +44,20 @@ the integration notes. What stays open is listed under Open below.
 
 The hand-off views are built from the final database with
 
-    make handoff        # build/handoff: GDS, LEF, Liberty, netlists, SPEF, SDC, MANIFEST
-    make check-views    # reads them back against the routed DEF and flat timing
+    make handoff        # build/handoff: GDS, LEF, function and shift Liberty, netlists, SPEF, SDC, MANIFEST
+    make check-views    # reads them back against the routed DEF, the flat timing and a top-level run
 
 and `doc/integration.rst` describes them with the outline, pins, power,
-clocks, resets, scan and port budgets. On R6's database (run R6, after S6) `make check-views`
-passed with no failure: the LEF pins matched the DEF, the 3,404 port figures of
-each model lay within 0.001 ps of the flat timing at SS, TT and FF, and the
-hand-off SDC gave the same worst setup and hold slack as the mode's own in
-both modes at every corner.
+clocks, resets, scan and port budgets. R7's `make signoff` built the function
+models and read them back with no failure. The shift models and the
+top-level read-back came after R7. On R6's database, which R7 rebuilt
+unchanged, `make handoff` and `make check-views` at 4 threads passed with no
+failure: the LEF pins matched the DEF, the 3,404 port figures of each function
+model and the 3,412 of each shift model lay within 0.001 ps of the flat
+timing at SS, TT and FF, the 360 top-level paths lay within 0.002 ps of the
+flat figures at the inputs and within 1.7 ps at the outputs, and the hand-off
+SDC gave the same worst setup and hold slack as the mode's own in both modes
+at every corner.
 
 ## Targets and results
 
@@ -132,8 +137,17 @@ run R6; the outline has not changed since run R2.
   own SEQ copy without that condition. On R6's database, with such views, the
   flow's view of the 576 endpoints matches S6's (run K1); the released flow
   does not read them.
-- The hand-off models are read back against the block's own flat timing,
-  not in a top-level run, and there is no timing model of shift mode.
+- The shift hand-off models leave `scan_en` free instead of holding it at 1,
+  because of the bus clock gate above. On R6's database at SS they have the
+  same 3,404 figures as a model with `scan_en` held at 1 on the edited clock
+  gate views, plus 8 figures for `scan_en` itself. TT and FF were not
+  compared.
+- Each output of the hand-off models carries one clock-to-output table, the
+  latest arrival. A hold check at the top on a path from a block output
+  therefore does not see the earliest arrival, and the top-level read-back
+  compares setup alone at the outputs. The top-level runs place the model
+  among kit registers on 12 inputs and 6 outputs per model, not in the chip's
+  own top.
 - The DRC deck runs on the windows that the command draws (not the whole
   die), as the command does for every block.
 - The bank logic does not sit in the channels between facing macros, and
