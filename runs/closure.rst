@@ -16,8 +16,10 @@ The outline goal ``die_area_um2`` passed (71,155 um2 against 71,160). R7's
 final DEF and SPEF equal R6's apart from the header date, and its GDS differs
 from R6's only in the library and structure dates (13,879,019 records
 compared). S8's 22 recorded figures equal S6's, so ``runs/signoff.csv`` did
-not change. Every figure of the design below that names R6 or S6 holds for
-R7 and S8 as well (run times and memory aside).
+not change, and every item of S8's report reads as S6's apart from the folder
+names. Every figure of the design below that names R6 or S6 holds for R7 and
+S8 as well (run times and memory aside), and ``runs/final.png`` drawn again
+from R7's database is the same file.
 The command went on to build the hand-off views and read them back, with no
 failure: every one of the 1,156 LEF pins in place, the 3,404 port figures of
 each model within 0.001 ps of the flat timing at SS, TT and FF, and the

@@ -352,3 +352,14 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - :doc:`shift_clock_gate`
+   * - V1
+     - b0cbb46 hand-off scripts, on R6's final database
+     - make handoff and make check-views with shift models and the top-level read-back, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - integration notes, hand-off section

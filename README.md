@@ -11,8 +11,8 @@ and droop sensor at its center.
 
 ![routed layout](runs/final.png)
 
-The picture is the routed design of run R6, the released database (R7 rebuilt
-it unchanged), drawn by
+The picture is the routed design of run R7, the closing run, whose database
+equals R6's (the picture too), drawn by
 `flow/picture.tcl` and `flow/picture.py` (`make picture PICTURE_STAGE=final`):
 map macros dark grey, count macros lighter grey, the sensor red, and each
 unit's cells in a color of its own. Fill and decap cells are left out.
@@ -30,7 +30,8 @@ and record not applicable, and the outline goal included. The project's scan
 shift simulation passed on the same database (8 chains, 12,150 registers).
 R7's final DEF and SPEF equal R6's apart from the header date, its GDS differs
 only in the library and structure dates, and S8's recorded figures equal
-S6's, so `runs/signoff.csv` is unchanged. The release run S7,
+S6's, so `runs/signoff.csv` is unchanged. Every item of S8's report reads
+as S6's apart from the folder names. The release run S7,
 `signoff run signoff/vam.toml --release` on R6's database, ended with SIGNOFF
 PASS vam: 30 passed, with frozen, antenna, levels and faults not applicable.
 `runs/closure.rst` records R5 to R7 and S5 to S8.
@@ -63,25 +64,25 @@ at every corner.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| sustained updates on uniform LBAs | at least 700 per 1,000 cycles | 991 | S6, bench `test=workload` |
-| peak updates | 1,000 per 1,000 cycles | 1,000 | S6 |
-| host completion latency | at most 4 cycles | 3 | S6 |
+| sustained updates on uniform LBAs | at least 700 per 1,000 cycles | 991 | S8, bench `test=workload` |
+| peak updates | 1,000 per 1,000 cycles | 1,000 | S8 |
+| host completion latency | at most 4 cycles | 3 | S8 |
 | map set write latency | at most 7 cycles | 7 | `tests/bank/run.sh`, 9df37bb |
-| setup at SS, 1.176 ns | no negative slack | +20.4 ps | S6, extracted, both modes |
-| hold at SS, TT and FF | no negative slack | +5.5 ps worst (FF, both modes) | S6 |
-| static IR drop, VDD | at most 2% | VDD 1.51% (10.6 mV), VSS 1.13% | S6 |
-| sensor rail static IR drop | at most 2% on VDDS, 0.4 mA from two bumps | 0.49% (3.45 mV) | S6 |
-| a sensor reading reaches its register in simulation | shown in simulation | passes on the RTL and on the synthesized and final netlists | S6, bench `test=bus,sensor` (bench and gatesim) |
-| power | | 154.9 mW (workload, TT), 126.8 mW of it in the macros | S6 |
-| clock-pin slew at TT | at most 60 ps | 55.4 ps | S6 (68.1 ps in S5) |
-| utilization | 52% | 50.15% at the floorplan, 53.22% routed | floorplan.rpt, S6 |
-| outline | 1.5:1, long side east-west, die at most 71,160 um2 | 326.16 x 218.16 um, 71,155 um2 | S6, goal `die_area_um2` |
-| SLVT share | at most 32% of cells | 27.99% | R6 final.rpt |
-| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | S6 |
-| cells | the synthesized count by unit in the plan; the command allows 150,000 | 76,622 synthesized (69,735 without buffers and ties), 81,818 routed | S6 |
-| size | 24 SRAM macros and about 50,000 cells, about 31,700 um2 | 24 macros at 8 ways, 36,222 um2 of macros and cells (+14%); 4 ways about 23,400 um2 | S6, W1 |
-| coverage | 90% of lines and branches | 99.9%, 99.4% | S6 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S6 |
+| setup at SS, 1.176 ns | no negative slack | +20.4 ps | S8, extracted, both modes |
+| hold at SS, TT and FF | no negative slack | +5.5 ps worst (FF, both modes) | S8 |
+| static IR drop, VDD | at most 2% | VDD 1.51% (10.6 mV), VSS 1.13% | S8 |
+| sensor rail static IR drop | at most 2% on VDDS, 0.4 mA from two bumps | 0.49% (3.45 mV) | S8 |
+| a sensor reading reaches its register in simulation | shown in simulation | passes on the RTL and on the synthesized and final netlists | S8, bench `test=bus,sensor` (bench and gatesim) |
+| power | | 154.9 mW (workload, TT), 126.8 mW of it in the macros | S8 |
+| clock-pin slew at TT | at most 60 ps | 55.4 ps | S8 (68.1 ps in S5) |
+| utilization | 52% | 50.15% at the floorplan, 53.22% routed | floorplan.rpt, S8 |
+| outline | 1.5:1, long side east-west, die at most 71,160 um2 | 326.16 x 218.16 um, 71,155 um2 | S8, goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 27.99% | R7 final.rpt |
+| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | S8 |
+| cells | the synthesized count by unit in the plan; the command allows 150,000 | 76,622 synthesized (69,735 without buffers and ties), 81,818 routed | S8 |
+| size | 24 SRAM macros and about 50,000 cells, about 31,700 um2 | 24 macros at 8 ways, 36,222 um2 of macros and cells (+14%); 4 ways about 23,400 um2 | S8, W1 |
+| coverage | 90% of lines and branches | 99.9%, 99.4% | S8 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S8 |
 
 The sensor row rests on the bench run `test=bus,sensor`: the project's model
 of the sensor drives a 12-bit code 600 ps after each `sns_clk` edge, every
@@ -93,7 +94,7 @@ runs are at zero delay; the capture on `sns_clk` is covered by STA.
 The DRC deck ran on 146 of the die's 726 windows, as the command draws them;
 the 128,720 markers of the 18 rules that stock blocks break too are not
 judged. `runs/closure.rst` gives the causes and fixes of this release's
-changes, `runs/runs.rst` every run, and `runs/signoff.csv` the figures of S6.
+changes, `runs/runs.rst` every run, and `runs/signoff.csv` the figures of S6, which S8 gave again.
 
 ## RTL freeze
 
@@ -112,8 +113,8 @@ needs a reason from a report, a review or a failing test.
 | utilization at the floorplan (cells before scan, taps, macros) | 50.15% |
 | utilization at the end (cells, taps, macros, no fill) | 53.22% |
 
-The figures come from the floorplan stage's report and from sign-off S6 on
-run R6; the outline has not changed since run R2.
+The figures come from the floorplan stage's report and from sign-off S8 on
+run R7; the outline has not changed since run R2.
 
 ## Open
 
