@@ -125,6 +125,9 @@ run R7; the outline has not changed since run R2.
   from the kept databases (one gate's threshold and one tree level; the V1
   rail cuts for most of the drop), but the drop shares are estimates, not
   reruns with one change at a time.
+- The ECO stage does not stop when its routing leaves markers. The final
+  stage counts them in `final.rpt` (`router_markers`) and goes on to write the
+  final database and GDS, so only sign-off's routing check fails on them.
 - Three mutants survive the bench (29 of 30 and 18 of 20 caught). Each is
   followed cycle by cycle in `runs/mutants.rst`: what they change is either
   invisible at the ports or a time that the specification does not bound.
