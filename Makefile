@@ -1,4 +1,4 @@
-.PHONY: synth floorplan pdn scan place cts grt route eco final gds views flow-ci check-floorplan-fault check-supply-fault check-fanout-fault
+.PHONY: synth floorplan pdn scan place cts grt route eco final gds views flow-ci check-floorplan-fault check-supply-fault check-fanout-fault check-clock-gate-fault
 
 # implementation flow
 FLOW_DIR ?= build/flow
@@ -133,6 +133,13 @@ check-fanout-fault: $(FLOW_DIR)/place.odb flow/settings.tcl tests/cases/unbuffer
 	! $(OPENROAD) tests/cases/unbuffered_scan_en.tcl > $(FLOW_DIR)/unbuffered_scan_en.log 2>&1
 	grep -q "^net scan_en drives 1215[0-9] data pins" $(FLOW_DIR)/unbuffered_scan_en.log
 	grep -q "1 nets over 200 data pins" $(FLOW_DIR)/unbuffered_scan_en.log
+
+# the flow's clock gate views must stop on a kit view whose arcs differ from
+# the ten expected
+check-clock-gate-fault: flow/settings.tcl tests/cases/clock_gate_view.tcl
+	@mkdir -p $(FLOW_DIR)
+	! $(OPENROAD) tests/cases/clock_gate_view.tcl > $(FLOW_DIR)/clock_gate_view.log 2>&1
+	grep -q "^stopped: .*asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib: 9 clock gate arcs found, 10 expected" $(FLOW_DIR)/clock_gate_view.log
 
 # the whole sign-off: the design rebuilt to GDS, the project's own checks on the
 # final layout, the command itself, which reads build/flow, then the hand-off

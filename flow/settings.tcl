@@ -37,6 +37,39 @@ foreach vt $vt_names {
 }
 set primary_vt [lindex $vt_tags 0]
 
+# The kit's clock gates have one rising CLK to GCLK arc, without a condition,
+# and OpenSTA disables it once the falling arc's condition is constant 1, as
+# with scan_en at 1 in shift mode. The views read here drop that condition from
+# the falling arc, in the ten ICG cells and nowhere else.
+proc clock_gate_view {source} {
+  set folder $::build_dir/liberty
+  file mkdir $folder
+  set target $folder/[file tail $source]
+  set lines [split [read [set file [open $source]]] \n]
+  close $file
+  set kept {}
+  set removed 0
+  set previous ""
+  foreach line $lines {
+    if {[string trim $previous] eq "timing_type : combinational_fall;" &&
+        [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
+      incr removed
+    } else {
+      lappend kept $line
+    }
+    set previous $line
+  }
+  if {$removed != 10} {
+    error "$source: $removed clock gate arcs found, 10 expected"
+  }
+  set partial $target.[pid]
+  set file [open $partial w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  file rename -force $partial $target
+  return $target
+}
+
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 set slow_libs {}
@@ -47,8 +80,9 @@ foreach vt $vt_tags {
     lappend slow_libs $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${date}.lib.gz
     lappend fast_libs $lib_dir/asap7sc7p5t_${group}_${vt}VT_FF_nldm_${date}.lib.gz
   }
-  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-  lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+  lappend slow_libs [clock_gate_view $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib]
+  lappend fast_libs [clock_gate_view $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib]
+  clock_gate_view $lib_dir/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
 }
 
 # the platform gives the SRAMs one typical view only
