@@ -43,49 +43,13 @@ set_propagated_clock [all_clocks]
 write_db $build_dir/cts_tree.odb
 
 # A leaf cluster behind a clock gate can take a register 80 um from its buffer,
-# and such a pin read 98 ps of slew at TT in run S1 (60 allowed). A register
-# that far from its leaf buffer moves to the nearest leaf of the same tree.
-set far_sink_limit [expr {30 * $dbu}]
-set leaf_nets [dict create]
-foreach net [$block getNets] {
-  if {[regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
-    dict lappend leaf_nets $root $net
-  }
-}
+# and such a pin read 98 ps of slew at TT in run S1 (60 allowed). The tree also
+# hangs a few registers on branch nets, one 85 um from its buffer in run R5.
+move_far_registers 30
 proc distance {inst x y} {
   lassign [$inst getLocation] inst_x inst_y
   return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
-set moved_sinks 0
-dict for {root nets} $leaf_nets {
-  foreach net $nets {
-    set driver [[$net getFirstOutput] getInst]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [[$iterm getInst] getLocation] x y
-      set current [distance $driver $x $y]
-      if {$current <= $far_sink_limit} {
-        continue
-      }
-      set best ""
-      set best_distance $current
-      foreach other $nets {
-        set other_distance [distance [[$other getFirstOutput] getInst] $x $y]
-        if {$other_distance < $best_distance} {
-          set best $other
-          set best_distance $other_distance
-        }
-      }
-      if {$best ne ""} {
-        $iterm connect $best
-        incr moved_sinks
-      }
-    }
-  }
-}
-puts "registers moved to a nearer leaf: $moved_sinks"
 estimate_parasitics -placement
 
 proc macro_clock_offsets {corner} {
@@ -288,10 +252,31 @@ set delay_cell BUFx4_ASAP7_75t_$primary_vt
 proc axi_gap {} {
   return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
 }
+
+# Left to insert_buffer, every stage stands at the port, and runs R7 and R8 had
+# fourteen of them in one cluster on the core's west edge, where R8's ECO
+# routing left 226 M1 spacing markers. The stages go on the line from the root
+# buffer towards the port instead, 0.8 um apart.
+set axi_loads [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"]
+if {[llength $axi_loads] != 1} {
+  error "axi_clk drives [llength $axi_loads] pins, its root buffer expected"
+}
+lassign [[$block findInst [get_full_name [get_cells -of_objects $axi_loads]]] getLocation] axi_root_x axi_root_y
+set axi_port_box [[$block findBTerm axi_clk] getBBox]
+set axi_port_x [expr {([$axi_port_box xMin] + [$axi_port_box xMax]) / 2.0}]
+set axi_port_y [expr {([$axi_port_box yMin] + [$axi_port_box yMax]) / 2.0}]
+set axi_span [expr {hypot($axi_port_x - $axi_root_x, $axi_port_y - $axi_root_y)}]
+proc axi_stage_location {stage} {
+  set step [expr {min(0.8 * $stage * $::dbu, $::axi_span - 1.0 * $::dbu) / $::axi_span}]
+  set core [$::block getCoreArea]
+  set x [expr {max($::axi_root_x + $step * ($::axi_port_x - $::axi_root_x), [$core xMin] + $::dbu)}]
+  set y [expr {$::axi_root_y + $step * ($::axi_port_y - $::axi_root_y)}]
+  return [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+}
 proc delay_axi_root {count} {
   for {set i 0} {$i < $count} {incr i} {
     set stage [incr ::axi_delay_stages]
-    insert_buffer -buffer_cell $::delay_cell -net [get_nets axi_clk] \
+    insert_buffer -buffer_cell $::delay_cell -net [get_nets axi_clk] -location [axi_stage_location $stage] \
       -buffer_name clkbuf_axi_delay_$stage -net_name clknet_axi_delay_$stage
   }
   estimate_parasitics -placement

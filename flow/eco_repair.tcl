@@ -29,6 +29,7 @@ set_timing_derate -late [expr {1.0 + $setup_derate}]
 set ::clock_tree_built 1
 set sdc_file $project_dir/constraints/$mode.sdc
 read_constraints
+check_constrained
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -65,63 +66,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Registers more than 30 um from their clock buffer move to the nearest leaf
-# net of the same tree. The tree stage moves them from leaf nets only, and in
-# run R5 a register on a branch net 85 um from its buffer read 68 ps of clock
-# slew at TT in sign-off S5 (60 allowed).
+# registers that repair left far from their clock buffer
 if {$session eq "fast_func"} {
-  set far_sink_limit [expr {30 * [$block getDbUnitsPerMicron]}]
-  set leaf_nets [dict create]
-  foreach net [$block getNets] {
-    if {[regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
-      dict lappend leaf_nets $root $net
-    }
-  }
-  set moved_sinks 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    set driver [$net getFirstOutput]
-    if {![string match clknet_* $name] || $driver eq "NULL"} {
-      continue
-    }
-    set root ""
-    foreach candidate [dict keys $leaf_nets] {
-      if {[string match *_$candidate $name]} {
-        set root $candidate
-      }
-    }
-    if {$root eq ""} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
-        continue
-      }
-      lassign [[$iterm getInst] getLocation] x y
-      set current [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$current <= $far_sink_limit} {
-        continue
-      }
-      set best ""
-      set best_distance $current
-      foreach leaf [dict get $leaf_nets $root] {
-        lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
-      if {$best ne ""} {
-        puts [format "%s moves from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] $name \
-          [expr {$current / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
-        $iterm connect $best
-        incr moved_sinks
-      }
-    }
-  }
-  puts "registers moved to a nearer leaf: $moved_sinks"
+  move_far_registers 30
 }
 
 # repair in place; the cells already placed are locked, so that only new and

@@ -20,6 +20,10 @@ set_global_routing_layer_adjustment $signal_layers $grt_layer_adjustment
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# port budgets from the register nearest the mean arrival with routed wires
+read_constraints
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -25,10 +25,7 @@ set_timing_derate -late [expr {1.0 + $setup_derate}]
 set ::clock_tree_built 1
 set sdc_file $project_dir/constraints/$mode.sdc
 read_constraints
-# endpoints are held to constraints in function mode, as at placement
-if {$mode eq "func"} {
-  check_constrained
-}
+check_constrained
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -80,6 +77,14 @@ if {$stage eq "grt"} {
   global_route -congestion_iterations 50
   global_route -start_incremental
 }
+estimate
+
+# The SDC takes its port budgets from the register nearest the mean clock
+# arrival, picked as it is read. Picked before the parasitics, that register
+# sat 14 ps above the fast corner's mean in run R7 and 18 ps below it in R8,
+# and R8's repair then padded 212 more input paths. It is read again here,
+# and the slack read at once after it was stale (-1,450 ps of setup).
+read_constraints
 estimate
 report_hold "before the repair"
 set cells_before [llength [$block getInsts]]

@@ -140,6 +140,69 @@ set tie_low_cell TIELOx1_ASAP7_75t_$primary_vt
 set tie_high_cell TIEHIx1_ASAP7_75t_$primary_vt
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 
+# clock sinks far from their buffer
+# A register on a leaf or branch net of the tree more than the limit from its
+# buffer moves to the nearest leaf net of the same root. Roots are compared as
+# name suffixes, since gated roots carry an escaped slash (u_bus\/data_clk).
+proc move_far_registers {limit_um} {
+  set block [ord::get_db_block]
+  set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
+  set leaf_nets [dict create]
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
+      dict lappend leaf_nets $root $net
+    }
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set driver [$net getFirstOutput]
+    if {![string match clknet_* $name] || $driver eq "NULL"} {
+      continue
+    }
+    set root ""
+    foreach candidate [dict keys $leaf_nets] {
+      set suffix _$candidate
+      if {[string range $name end-[expr {[string length $suffix] - 1}] end] eq $suffix} {
+        set root $candidate
+      }
+    }
+    if {$root eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set current [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$current <= $limit} {
+        continue
+      }
+      set best ""
+      set best_distance $current
+      foreach leaf [dict get $leaf_nets $root] {
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        puts [format "%s moves from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] $name \
+          [expr {$current / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  puts "registers moved to a nearer leaf: $moved"
+  return $moved
+}
+
 # floorplan
 set target_utilization 0.52
 set aspect_ratio 1.5
