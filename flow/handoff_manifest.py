@@ -19,25 +19,37 @@ Supplies. The timing models carry no pg_pin groups. Every signal pin belongs to
 VDD and VSS. VDDS (0.7 V) feeds only the sensor inside the block, and VSS is
 common to both supplies.
 
-Timing models (vam_CORNER.lib for function, vam_shift_CORNER.lib for scan
-shift). Each is written by write_timing_model in an OpenROAD session of its
-own, with only that corner's libraries and one mode's constraints, on the
-final database with final.spef, with the clocks propagated. The writer sets
-the port delays and the derates aside, and the SDC's port driver and port load
-are skipped, so input checks start from an ideal edge at the port and
-clock-to-output tables count only the load they are looked up at. The SRAMs
-have one typical view, which is read at every corner.
+Timing models. Each mode and corner has a late model (vam_CORNER.lib for
+function, vam_shift_CORNER.lib for scan shift) and an early model
+(vam_early_CORNER.lib, vam_shift_early_CORNER.lib) with the same arcs. The top
+reads the late model with read_liberty -max, for setup, and the early model
+with read_liberty -min, for hold. Each late model is written by
+write_timing_model in an OpenROAD session of its own, with only that corner's
+libraries and one mode's constraints, on the final database with final.spef,
+with the clocks propagated. The writer sets the port delays and the derates
+aside, and the SDC's port driver and port load are skipped, so input checks
+start from an ideal edge at the port and clock-to-output tables count only the
+load they are looked up at. The SRAMs have one typical view, which is read at
+every corner.
+
+The early models are generated files. write_timing_model gives each output the
+latest clock-to-output arrival only, so flow/early_model.py copies the late
+model and moves each clock-to-output table to the earliest arrival at the
+port's own capacitance, taken in the same session without derates. The table
+keeps the late model's slope over the load, and the output slews are the late
+model's. Setup and hold are the same in both models. A hold figure is the
+latest clock arrival at the register plus its hold time less the earliest
+data arrival, for the worst register, so the early model's hold check is not
+optimistic.
 
 Function models hold test_mode and scan_en at 0. Shift models hold test_mode
-at 1 and leave scan_en free. With scan_en held at 1 the kit's clock gate keeps
-only its falling-edge arcs in OpenSTA, so the 288 bus registers behind it would
-have no clock, and the model no arc at bus_in_data, bus_out_data or scan_in[4].
-Left free, scan_en adds those arcs and setup and hold arcs of its own.
+at 1 and leave scan_en free, because they alone carry the setup and hold of
+scan_en itself, which both modes' constraints hold constant. make check-views
+writes shift models with scan_en held at 1 into its own folder and compares
+them with these.
 
 Input setup and hold are single values, so they do not change with the slew
-that the top gives. Each output has one clock-to-output table, the latest
-arrival. A hold check at the top on a path from an output reads the same
-table, so it does not see the earliest arrival.
+that the top gives.
 
 Netlists. final.v leaves out the tap, fill and decap cells; final_physical.v
 holds every cell. Both are written from final.odb.

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] handoff_libs.tcl]
+source [file join [file dirname [info script]] output_arrivals.tcl]
 
 # hand-off views of the final database: the abstract, and a timing model for
 # one mode and one corner a session, since with several corners loaded the fast
@@ -24,11 +25,14 @@ foreach command $boundary {
   proc $command {args} {}
 }
 
-# Shift leaves scan_en free. Held at 1 it leaves the kit's clock gate only its
-# falling-edge arcs in OpenSTA, so the 288 bus registers behind the gate would
-# get no rising edge, and the model no arc at bus_in_data, bus_out_data or the
-# scan input of the chain that starts at one of them.
-if {$mode eq "shift"} {
+# The shift models leave scan_en free, because they alone carry the arcs of
+# scan_en itself, which both mode files hold constant. A model with scan_en
+# held at 1 (VAM_VIEW_SCAN_EN=held) is written only to be compared with them.
+set scan_en [setting_from_env VAM_VIEW_SCAN_EN free]
+if {$scan_en ni {free held} || ($scan_en eq "held" && $mode ne "shift")} {
+  error "VAM_VIEW_SCAN_EN is $scan_en in mode $mode: free, or held in shift"
+}
+if {$mode eq "shift" && $scan_en eq "free"} {
   rename set_case_analysis sdc_set_case_analysis
   proc set_case_analysis {value ports} {
     foreach port $ports {
@@ -50,7 +54,15 @@ foreach command $boundary {
 # the writer sets the port delays and the derates aside; a function model
 # keeps the plain name vam_CORNER.lib
 set model [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+if {$mode eq "shift" && $scan_en eq "held"} {
+  set model ${design}_shift_held_$corner
+}
 write_timing_model -library_name $model -cell_name $design $view_dir/$model.lib
-if {$corner eq "slow" && $mode eq "func"} {
+if {$corner eq "slow" && $mode eq "func" && $scan_en eq "free"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
+
+# output arrivals for the early model, without derates as the writer takes them
+unset_timing_derate
+file mkdir $view_dir/logs
+write_output_arrivals $view_dir/logs/${model}_arrivals.tsv $mode $corner

@@ -363,3 +363,14 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - integration notes, hand-off section
+   * - V2
+     - b9388f7 with the early models' hand-off scripts, on R7's final database
+     - make handoff and make check-views with early models, the one-sided read-back and shift models with scan_en held, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - integration notes, hand-off section

@@ -7,8 +7,15 @@ import re
 import sys
 
 SETUP_HOLD_TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
+KINDS = ("setup", "hold", "clock_to_output", "early_clock_to_output")
+EARLY_KINDS = ("early_clock_to_output",)
+MODEL_KINDS = {"late": ("setup", "hold", "clock_to_output"), "early": ("setup", "hold", "early_clock_to_output")}
+
+# A model may be pessimistic by up to 2% or 5 ps, and optimistic by 0.5 ps at
+# most, against the block's hold margin of 5.5 ps.
 TOLERANCE_PS = 5.0
 TOLERANCE_SHARE = 0.02
+OPTIMISM_PS = 0.5
 SLACK_TOLERANCE_PS = 0.01
 
 # pin shape corners under each DEF orientation
@@ -321,19 +328,22 @@ def interpolate(index, values, point):
     return y0 + (y1 - y0) * (point - x0) / (x1 - x0)
 
 
-def liberty_figures(path, label, top):
+def liberty_figures(path, label, top, early=False):
+    """Port figures and clock-to-output tables of a model; its tables are those of early_clock_to_output if early."""
     text = read_text(path, f"liberty {label}")
     if text is None:
-        return None
+        return None, None
     root = parse_liberty(text, path)
     if root is None:
-        return None
+        return None, None
     libraries = [group for group in root[3] if group[0] == "library"]
     cells = [group for library in libraries for group in library[3] if group[0] == "cell" and group[1] == top]
     if len(cells) != 1:
         fail(f"liberty {label} {path}: {len(cells)} cells named {top}")
-        return None
+        return None, None
+    output_kind = "early_clock_to_output" if early else "clock_to_output"
     figures = {}
+    output_tables = {}
     clock_pins = set()
     pins = []
     for group in cells[0][3]:
@@ -367,20 +377,23 @@ def liberty_figures(path, label, top):
                 for edge in ("rise", "fall"):
                     table = tables.get(f"cell_{edge}")
                     if table is None:
-                        fail(f"liberty {label}: clock_to_output {name} from {clock} has no cell_{edge}")
+                        fail(f"liberty {label}: {output_kind} {name} from {clock} has no cell_{edge}")
                         continue
                     values = numbers(table[2].get("values", ""))
                     index = numbers(table[2].get("index_1", "")) if "index_1" in table[2] else [0.0]
+                    key = (output_kind, name, clock, edge)
                     try:
-                        figures[("clock_to_output", name, clock, edge)] = interpolate(index, values, anchor)
+                        figures[key] = interpolate(index, values, anchor)
                     except ValueError as error:
-                        fail(f"liberty {label}: clock_to_output {name}: {error}")
+                        fail(f"liberty {label}: {output_kind} {name}: {error}")
+                        continue
+                    output_tables[key] = (index, values, anchor)
             elif kind in ("min_clock_tree_path", "max_clock_tree_path") and name in clock_pins:
                 continue
             else:
                 fail(f"liberty {label}: pin {name} has a {kind or 'untyped'} arc from {clock or 'nothing'}, "
                      "which flat timing does not give")
-    return figures
+    return figures, output_tables
 
 
 def session_header(label):
@@ -409,7 +422,7 @@ def read_flat_figures(path, label):
             header = True
         elif line == "# complete":
             complete = True
-        elif fields[0] in ("setup", "hold", "clock_to_output") and len(fields) == 5:
+        elif fields[0] in KINDS and len(fields) == 5:
             figures[tuple(fields[:4])] = float(fields[4])
         elif fields[0] == "internal" and len(fields) == 3:
             internal.append((fields[1], fields[2]))
@@ -426,31 +439,94 @@ def read_flat_figures(path, label):
     return figures
 
 
-def check_liberty(label, liberty_path, flat_path, top):
-    model = liberty_figures(liberty_path, label, top)
+def optimism(kind, model_value, reference):
+    """How far a figure lies on the optimistic side of its reference: earlier for a late figure, later for an early one."""
+    return model_value - reference if kind in EARLY_KINDS else reference - model_value
+
+
+def judge(what, kind, model_value, reference, reference_name="flat"):
+    """One-sided tolerance: pessimism up to 2% or 5 ps, optimism up to 0.5 ps."""
+    ahead = optimism(kind, model_value, reference)
+    allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(reference))
+    figures = f"{model_value:.1f} ps, {reference_name} {reference:.1f} ps ({model_value - reference:+.1f})"
+    if ahead > OPTIMISM_PS:
+        fail(f"{what} is {figures}, optimistic by more than {OPTIMISM_PS} ps")
+    elif -ahead > allowed:
+        fail(f"{what} is {figures}, pessimistic by more than {allowed:.1f} ps")
+    return ahead
+
+
+class Extremes:
+    """Most optimistic and most pessimistic figure of each kind."""
+
+    def __init__(self):
+        self.kinds = {}
+
+    def add(self, kind, ahead, where):
+        entry = self.kinds.setdefault(kind, {"count": 0, "optimistic": (ahead, where), "pessimistic": (ahead, where)})
+        entry["count"] += 1
+        if ahead > entry["optimistic"][0]:
+            entry["optimistic"] = (ahead, where)
+        if ahead < entry["pessimistic"][0]:
+            entry["pessimistic"] = (ahead, where)
+
+    def report(self, prefix, model="model", reference="flat"):
+        for kind, entry in sorted(self.kinds.items()):
+            (most, most_at), (least, least_at) = entry["optimistic"], entry["pessimistic"]
+            difference = f"{model} minus {reference}" if kind in EARLY_KINDS else f"{reference} minus {model}"
+            print(f"{prefix}: {kind:21s} {entry['count']:5d} figures, {difference} from {least:+.3f} ps "
+                  f"({least_at}) to {most:+.3f} ps ({most_at})")
+
+
+def check_liberty(label, liberty_path, flat_path, top, early=False):
+    name = f"{label} early" if early else label
+    model, _ = liberty_figures(liberty_path, name, top, early)
     flat = flat_figures(flat_path, label)
     if model is None or flat is None:
         return
-    worst = {}
+    kinds = MODEL_KINDS["early" if early else "late"]
+    flat = {key: value for key, value in flat.items() if key[0] in kinds}
+    extremes = Extremes()
     for key, flat_value in sorted(flat.items()):
         kind, port, clock, edge = key
         if key not in model:
-            fail(f"liberty {label}: no {kind} arc for {port} from {clock} ({edge}); flat gives {flat_value:.1f} ps")
+            fail(f"liberty {name}: no {kind} arc for {port} from {clock} ({edge}); flat gives {flat_value:.1f} ps")
             continue
-        difference = model[key] - flat_value
-        allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(flat_value))
-        if abs(difference) > allowed:
-            fail(f"liberty {label}: {kind} {port} from {clock} ({edge}) is {model[key]:.1f} ps, "
-                 f"flat {flat_value:.1f} ps ({difference:+.1f})")
-        if kind not in worst or abs(difference) > abs(worst[kind][0]):
-            worst[kind] = (difference, port, edge, model[key], flat_value)
+        ahead = judge(f"liberty {name}: {kind} {port} from {clock} ({edge})", kind, model[key], flat_value)
+        extremes.add(kind, ahead, f"{port} {edge}")
     for key in sorted(set(model) - set(flat)):
         kind, port, clock, edge = key
-        fail(f"liberty {label}: {kind} arc for {port} from {clock} ({edge}) has no flat path")
-    for kind, (difference, port, edge, model_value, flat_value) in sorted(worst.items()):
-        print(f"liberty {label}: {kind:15s} worst {difference:+.3f} ps at {port} ({edge}): "
-              f"model {model_value:.3f}, flat {flat_value:.3f}")
-    print(f"liberty {label}: {len(flat)} flat figures, {len(model)} model figures")
+        fail(f"liberty {name}: {kind} arc for {port} from {clock} ({edge}) has no flat path")
+    extremes.report(f"liberty {name}")
+    print(f"liberty {name}: {len(flat)} flat figures, {len(model)} model figures")
+
+
+def check_held(label, held_path, free_path, top, early=False):
+    """A model with scan_en held at 1 against the hand-off model that leaves it free."""
+    name = f"{label} early" if early else label
+    held, _ = liberty_figures(held_path, f"{name} scan_en held", top, early)
+    free, _ = liberty_figures(free_path, f"{name} scan_en free", top, early)
+    if held is None or free is None:
+        return
+    extremes = Extremes()
+    equal = 0
+    for key, held_value in sorted(held.items()):
+        kind, port, clock, edge = key
+        if key not in free:
+            fail(f"held {name}: {kind} arc for {port} from {clock} ({edge}) is missing with scan_en free")
+            continue
+        ahead = judge(f"held {name}: {kind} {port} from {clock} ({edge}) with scan_en free", kind,
+                      free[key], held_value, "held")
+        extremes.add(kind, ahead, f"{port} {edge}")
+        equal += abs(free[key] - held_value) <= 0.001
+    only_free = sorted(set(free) - set(held))
+    for kind, port, clock, edge in only_free:
+        if port != "scan_en":
+            fail(f"held {name}: {kind} arc for {port} from {clock} ({edge}) is missing with scan_en held")
+    extremes.report(f"held {name}", "free", "held")
+    print(f"held {name}: {len(held)} figures with scan_en held, {equal} of them within 0.001 ps of the "
+          f"scan_en free model's; {len(only_free)} figures with scan_en free alone "
+          f"({len([key for key in only_free if key[1] == 'scan_en'])} at scan_en)")
 
 
 # top-level run
@@ -467,9 +543,9 @@ def top_level_paths(path, label):
             header = True
         elif line == "# complete":
             complete = True
-        elif fields[0] == "path" and len(fields) == 7:
+        elif fields[0] == "path" and len(fields) in (7, 8):
             try:
-                paths[tuple(fields[1:5])] = (float(fields[5]), float(fields[6]))
+                paths[tuple(fields[1:5])] = tuple(float(field) for field in fields[5:])
             except ValueError:
                 fail(f"top level {path}:{number}: unparsed slack: {line}")
         elif fields[0] == "missing" and len(fields) == 5:
@@ -487,30 +563,48 @@ def top_level_paths(path, label):
     return paths
 
 
-def check_top_level(label, top_path, flat_path):
+def check_top_level(label, top_path, flat_path, late_path, early_path, top):
     """Each path's slack at the top against the slack that the flat figure gives."""
     paths = top_level_paths(top_path, label)
     flat = flat_figures(flat_path, label)
-    if paths is None or flat is None:
+    _, late_tables = liberty_figures(late_path, label, top)
+    _, early_tables = liberty_figures(early_path, f"{label} early", top, early=True)
+    if paths is None or flat is None or late_tables is None or early_tables is None:
         return
-    worst = None
-    for key, (slack, outside) in sorted(paths.items()):
+    tables = {**late_tables, **early_tables}
+    extremes = Extremes()
+    steps = []
+    for key, values in sorted(paths.items()):
         kind, port, clock, edge = key
         if key not in flat:
             fail(f"top level {label}: {kind} path at {port} from {clock} ({edge}) has no flat figure")
             continue
-        expected = outside - flat[key]
-        difference = slack - expected
+        slack, outside = values[:2]
+        if kind in ("setup", "hold"):
+            implied = outside - slack
+        elif len(values) != 3 or key not in tables:
+            fail(f"top level {label}: {kind} path at {port} from {clock} ({edge}) has no load or no model table")
+            continue
+        else:
+            # The flat figure holds at the port's own capacitance. The top adds
+            # its load, whose step is read from the table that the top should use.
+            index, table, anchor = tables[key]
+            step = interpolate(index, table, anchor + values[2]) - interpolate(index, table, anchor)
+            steps.append(step)
+            implied = (slack - outside if kind in EARLY_KINDS else outside - slack) - step
+        ahead = optimism(kind, implied, flat[key])
         allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(flat[key]))
-        if abs(difference) > allowed:
-            fail(f"top level {label}: {kind} slack at {port} from {clock} ({edge}) is {slack:.1f} ps, "
-                 f"{expected:.1f} ps with the flat figure ({difference:+.1f})")
-        if worst is None or abs(difference) > abs(worst[0]):
-            worst = (difference, key, slack, expected)
-    if worst:
-        difference, (kind, port, clock, edge), slack, expected = worst
-        print(f"top level {label}: {len(paths)} paths, worst {difference:+.3f} ps at {kind} {port} ({edge}): "
-              f"slack {slack:.3f}, with the flat figure {expected:.3f}")
+        if ahead > OPTIMISM_PS or -ahead > allowed:
+            expected = slack + (ahead if kind in EARLY_KINDS else -ahead)
+            side = "optimistic" if ahead > OPTIMISM_PS else "pessimistic"
+            check = "hold" if kind in EARLY_KINDS or kind == "hold" else "setup"
+            fail(f"top level {label}: {check} slack at {port} from {clock} ({edge}) is {slack:.1f} ps, "
+                 f"{expected:.1f} ps with the flat figure ({kind}, {side} by {abs(ahead):.1f} ps)")
+        extremes.add(kind, ahead, f"{port} {edge}")
+    extremes.report(f"top level {label}")
+    if steps:
+        print(f"top level {label}: the top's load adds {min(steps):.3f} to {max(steps):.3f} ps at the outputs")
+    print(f"top level {label}: {len(paths)} paths")
 
 
 # constraints
@@ -577,10 +671,15 @@ def main():
     parser.add_argument("--obstruct", action="append", default=[],
                         help="MASTER:LAYER,LAYER: every instance must be covered on those layers")
     parser.add_argument("--macro-lef", action="append", default=[])
-    parser.add_argument("--liberty", action="append", default=[], help="MODE_CORNER=LIB")
+    parser.add_argument("--liberty", action="append", default=[], help="MODE_CORNER=LIB, the late model")
+    parser.add_argument("--early", action="append", default=[], help="MODE_CORNER=LIB, the early model")
+    parser.add_argument("--held", action="append", default=[],
+                        help="MODE_CORNER=HELD_LIB,FREE_LIB: a model with scan_en held at 1 against the hand-off's")
+    parser.add_argument("--held-early", action="append", default=[], help="as --held, for the early models")
     parser.add_argument("--flat", action="append", default=[], help="MODE_CORNER=TSV from flat_ports.tcl")
     parser.add_argument("--top-level", action="append", default=[],
-                        help="MODE_CORNER=TSV from top_paths.tcl, read with the same label's --flat")
+                        help="MODE_CORNER=TSV from top_paths.tcl, read with the same label's --flat, "
+                        "--liberty and --early")
     parser.add_argument("--sdc", action="append", default=[],
                         help="LABEL=CONSTRAINTS_TSV,HANDOFF_TSV from sdc_slack.tcl")
     arguments = parser.parse_args()
@@ -596,15 +695,24 @@ def main():
         checked.append("lef")
 
     liberties = dict(entry.split("=", 1) for entry in arguments.liberty)
+    earlies = dict(entry.split("=", 1) for entry in arguments.early)
     flats = dict(entry.split("=", 1) for entry in arguments.flat)
     top_levels = dict(entry.split("=", 1) for entry in arguments.top_level)
-    for label in sorted(set(liberties) | (set(flats) - set(top_levels))):
+    for label in sorted(set(liberties) | set(earlies) | (set(flats) - set(top_levels))):
         check_liberty(label, liberties.get(label), flats.get(label), arguments.top)
-        checked.append(f"liberty {label}")
+        check_liberty(label, earlies.get(label), flats.get(label), arguments.top, early=True)
+        checked.append(f"liberty {label} late and early")
 
     for label, path in top_levels.items():
-        check_top_level(label, path, flats.get(label))
+        check_top_level(label, path, flats.get(label), liberties.get(label), earlies.get(label), arguments.top)
         checked.append(f"top level {label}")
+
+    for entries, early in ((arguments.held, False), (arguments.held_early, True)):
+        for entry in entries:
+            label, _, paths = entry.partition("=")
+            held, _, free = paths.partition(",")
+            check_held(label, held, free, arguments.top, early)
+            checked.append(f"held {label}{' early' if early else ''}")
 
     for entry in arguments.sdc:
         label, _, paths = entry.partition("=")

@@ -91,19 +91,21 @@ foreach port $inputs {
   }
 }
 
-# clock to output: latest arrival at each output after the launching edge
+# clock to output: latest and earliest arrival at each output after the launching edge
 foreach clock $port_clocks {
-  foreach edge {rise fall} {
-    foreach end [find_timing_paths -from [get_clocks $clock] -${edge}_to [all_outputs] -path_delay max \
-                   -group_path_count 100000 -endpoint_path_count 1] {
-      set start [[$end path] start_path]
-      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$start tag] -> start_clock mark]} {
-        puts "FAIL unparsed path tag: [$start tag]"
-        exit 1
+  foreach side {max min} kind {clock_to_output early_clock_to_output} {
+    foreach edge {rise fall} {
+      foreach end [find_timing_paths -from [get_clocks $clock] -${edge}_to [all_outputs] -path_delay $side \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        set start [[$end path] start_path]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$start tag] -> start_clock mark]} {
+          puts "FAIL unparsed path tag: [$start tag]"
+          exit 1
+        }
+        set launch [[sta::find_clock $start_clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+        set name [get_full_name [$end pin]]
+        puts $output "$kind\t$name\t$clock\t$edge\t[ps [expr {[[$end path] arrival] - $launch}]]"
       }
-      set launch [[sta::find_clock $start_clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
-      set name [get_full_name [$end pin]]
-      puts $output "clock_to_output\t$name\t$clock\t$edge\t[ps [expr {[[$end path] arrival] - $launch}]]"
     }
   }
 }

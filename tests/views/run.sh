@@ -35,9 +35,12 @@ for mode in $modes; do
   done
 done
 
-# each model between kit registers in a top-level netlist of its own
+# each mode and corner's models between kit registers in a top-level netlist of its own
 model() {
   if [ "$1" = func ]; then echo "$handoff/vam_$2.lib"; else echo "$handoff/vam_$1_$2.lib"; fi
+}
+early_model() {
+  if [ "$1" = func ]; then echo "$handoff/vam_early_$2.lib"; else echo "$handoff/vam_$1_early_$2.lib"; fi
 }
 for mode in $modes; do
   for corner in $corners; do
@@ -48,7 +51,8 @@ for mode in $modes; do
       failed=1
       continue
     fi
-    VIEWS_CORNER=$corner VIEWS_MODE=$mode VIEWS_MODEL=$(model "$mode" "$corner") VIEWS_TOP_NETLIST=$out/top_$label.v \
+    VIEWS_CORNER=$corner VIEWS_MODE=$mode VIEWS_MODEL=$(model "$mode" "$corner") \
+      VIEWS_EARLY_MODEL=$(early_model "$mode" "$corner") VIEWS_TOP_NETLIST=$out/top_$label.v \
       VIEWS_PATHS=$out/top_paths_$label.tsv VIEWS_SDC=$handoff/vam_$label.sdc \
       session top_$label sta -no_init -no_splash -exit tests/views/top_paths.tcl
   done
@@ -74,14 +78,19 @@ arguments=(--top vam --lef "$handoff/vam.lef" --def "$flow/final.def"
 for mode in $modes; do
   for corner in $corners; do
     label=${mode}_$corner
-    arguments+=(--liberty "$label=$(model "$mode" "$corner")" --flat "$label=$out/flat_ports_$label.tsv"
-      --top-level "$label=$out/top_$label.tsv")
+    arguments+=(--liberty "$label=$(model "$mode" "$corner")" --early "$label=$(early_model "$mode" "$corner")"
+      --flat "$label=$out/flat_ports_$label.tsv" --top-level "$label=$out/top_$label.tsv")
   done
 done
 for mode in $modes; do
   for corner in $corners; do
     arguments+=(--sdc "${mode}_$corner=$out/sdc_${mode}_${corner}_constraints.tsv,$out/sdc_${mode}_${corner}_handoff.tsv")
   done
+done
+# shift models with scan_en held at 1, which make check-views writes into the check folder
+for corner in $corners; do
+  arguments+=(--held "shift_$corner=$out/vam_shift_held_$corner.lib,$(model shift "$corner")"
+    --held-early "shift_$corner=$out/vam_shift_held_early_$corner.lib,$(early_model shift "$corner")")
 done
 python3 tests/views/check_views.py "${arguments[@]}" | tee "$out/check_views.txt"
 result=${PIPESTATUS[0]}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] flat_session.tcl]
+source [file join $flow_dir output_arrivals.tcl]
 
 # the fixture's timing model, written as the flow writes the block's
 set sdc [required_file VIEWS_SDC]
@@ -15,3 +16,5 @@ foreach command $boundary {
 }
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${top}_$corner -cell_name $top $::env(VIEWS_OUT)
+unset_timing_derate
+write_output_arrivals $::env(VIEWS_ARRIVALS) $mode $corner

@@ -35,10 +35,12 @@ def model_ports(path, cell):
 
 
 def worst_ports(figures, kind, clock, count, taken):
+    """The latest ports of one kind, or the earliest for an early kind."""
+    sign = -1 if kind in check_views.EARLY_KINDS else 1
     ranked = {}
     for (figure_kind, port, figure_clock, _), value in figures.items():
         if figure_kind == kind and figure_clock == clock:
-            ranked[port] = max(value, ranked.get(port, value))
+            ranked[port] = max(sign * value, ranked.get(port, sign * value))
     chosen = []
     for port in sorted(ranked, key=lambda name: (-ranked[name], name)):
         if len(chosen) == count:
@@ -67,15 +69,18 @@ def main():
         print("FAIL no top-level netlist written")
         return 1
 
-    # The worst ports of each clock by setup, hold and clock to output. An input
-    # has one launching register, so it is chosen for one clock only.
+    # The worst ports of each clock by setup, hold and the latest and earliest
+    # clock to output. An input has one launching register, so it is chosen for
+    # one clock only.
     clocks = sorted({key[2] for key in figures})
     inputs, outputs = {}, []
     taken = set()
     for clock in clocks:
         for kind in ("setup", "hold"):
             inputs.update((port, clock) for port in worst_ports(figures, kind, clock, arguments.count, taken))
-        outputs += [(port, clock) for port in worst_ports(figures, "clock_to_output", clock, arguments.count, set())]
+        chosen = set()
+        for kind in ("clock_to_output", "early_clock_to_output"):
+            outputs += [(port, clock) for port in worst_ports(figures, kind, clock, arguments.count, chosen)]
 
     module = f"{arguments.cell}_top"
     clock_ports = [name for name, is_clock, _ in ports if is_clock]

@@ -1,12 +1,15 @@
 source [file join [file dirname [info script]] session.tcl]
 
-# the block's timing model between kit registers at the top
+# the block's timing models between kit registers at the top, the late one
+# for setup and the early one for hold
 set model [required_file VIEWS_MODEL]
+set early_model [required_file VIEWS_EARLY_MODEL]
 set netlist [required_file VIEWS_TOP_NETLIST]
 set listing [required_file VIEWS_PATHS]
 set sdc [required_file VIEWS_SDC]
 read_corner_libraries $corner
-read_liberty $model
+read_liberty -max $model
+read_liberty -min $early_model
 read_verilog $netlist
 link_design ${top}_top
 set block u_$top
@@ -66,6 +69,21 @@ proc pin_arrival {end pin_name} {
   return ""
 }
 
+# Capacitance of the top's pins on a block output, early or late, in library
+# units. The kit's input pins give a range, whose low end the early paths see.
+proc pin_load {block_pin side} {
+  set load 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $block_pin]]] {
+    if {[get_full_name $pin] eq $block_pin} {
+      continue
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set lib_pin [lindex [get_lib_pins */$cell/[get_property $pin lib_pin_name]] 0]
+    set load [expr {$load + [sta::capacitance_sta_ui [$lib_pin capacitance [sta::cmd_scene] $side]]}]
+  }
+  return $load
+}
+
 set output [open $::env(VIEWS_OUT) w]
 puts $output "# mode $mode, corner $corner"
 set file [open $listing]
@@ -98,26 +116,31 @@ foreach entry $paths {
       }
     }
   } else {
-    foreach edge {rise fall} {
-      set end [lindex [find_timing_paths -${edge}_through [get_pins $block_pin] -to [get_pins $register/D] \
-                         -path_delay max -group_path_count 1] 0]
-      if {$end eq "" || ![$end is_check] || [get_name [$end target_clk]] ne $clock} {
-        puts $output "missing\tclock_to_output\t$port\t$clock\t$edge"
-        continue
+    foreach side {max min} kind {clock_to_output early_clock_to_output} {
+      foreach edge {rise fall} {
+        set end [lindex [find_timing_paths -${edge}_through [get_pins $block_pin] -to [get_pins $register/D] \
+                           -path_delay $side -group_path_count 1] 0]
+        if {$end eq "" || ![$end is_check] || [get_name [$end target_clk]] ne $clock} {
+          puts $output "missing\t$kind\t$port\t$clock\t$edge"
+          continue
+        }
+        set start [[$end path] start_path]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$start tag] -> start_clock mark] || $start_clock ne $clock} {
+          puts "FAIL unparsed path tag or another clock at $block_pin: [$start tag]"
+          exit 1
+        }
+        set launch [expr {[[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]] + [$end source_clk_latency]}]
+        set at_pin [pin_arrival $end $block_pin]
+        if {$at_pin eq ""} {
+          puts "FAIL no point at $block_pin on the path to $register/D"
+          exit 1
+        }
+        # a later arrival takes setup slack and gives hold slack
+        set block_delay [expr {$at_pin - $launch}]
+        set outside [expr {$side eq "max" ? [$end slack] + $block_delay : [$end slack] - $block_delay}]
+        set load [format %.4f [pin_load $block_pin $side]]
+        puts $output "path\t$kind\t$port\t$clock\t$edge\t[ps [$end slack]]\t[ps $outside]\t$load"
       }
-      set start [[$end path] start_path]
-      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$start tag] -> start_clock mark] || $start_clock ne $clock} {
-        puts "FAIL unparsed path tag or another clock at $block_pin: [$start tag]"
-        exit 1
-      }
-      set launch [expr {[[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]] + [$end source_clk_latency]}]
-      set at_pin [pin_arrival $end $block_pin]
-      if {$at_pin eq ""} {
-        puts "FAIL no point at $block_pin on the path to $register/D"
-        exit 1
-      }
-      set outside [expr {[$end slack] + $at_pin - $launch}]
-      puts $output "path\tclock_to_output\t$port\t$clock\t$edge\t[ps [$end slack]]\t[ps $outside]"
     }
   }
 }

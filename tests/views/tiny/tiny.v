@@ -19,5 +19,5 @@ module tiny (clk, din, en, dout, flag);
   INVx1_ASAP7_75t_R u_invert (.A(q1n), .Y(d2));
   DFFHQNx1_ASAP7_75t_R u_second (.CLK(clk_leaf), .D(d2), .QN(q2n));
   INVx2_ASAP7_75t_R u_dout (.A(q2n), .Y(dout));
-  BUFx2_ASAP7_75t_R u_flag (.A(q1n), .Y(flag));
+  AND2x2_ASAP7_75t_R u_flag (.A(q1n), .B(d2), .Y(flag));
 endmodule

@@ -45,7 +45,7 @@ the integration notes. What stays open is listed under Open below.
 
 The hand-off views are built from the final database with
 
-    make handoff        # build/handoff: GDS, LEF, function and shift Liberty, netlists, SPEF, SDC, MANIFEST
+    make handoff        # build/handoff: GDS, LEF, function and shift Liberty (late and early), netlists, SPEF, SDC, MANIFEST
     make check-views    # reads them back against the routed DEF, the flat timing and a top-level run
 
 and `doc/integration.rst` describes them with the outline, pins, power,
@@ -142,16 +142,14 @@ run R7; the outline has not changed since run R2.
   flow's view of the 576 endpoints matches S6's (run K1); the released flow
   does not read them.
 - The shift hand-off models leave `scan_en` free instead of holding it at 1,
-  because of the bus clock gate above. On R6's database at SS they have the
-  same 3,404 figures as a model with `scan_en` held at 1 on the edited clock
-  gate views, plus 8 figures for `scan_en` itself. TT and FF were not
-  compared.
-- Each output of the hand-off models carries one clock-to-output table, the
-  latest arrival. A hold check at the top on a path from a block output
-  therefore does not see the earliest arrival, and the top-level read-back
-  compares setup alone at the outputs. The top-level runs place the model
-  among kit registers on 12 inputs and 6 outputs per model, not in the chip's
-  own top.
+  because they alone time `scan_en` itself. On R7's database (run V2) at SS,
+  TT and FF they have the same 3,404 figures as a model with `scan_en` held
+  at 1 on the edited clock gate views, plus 8 figures for `scan_en` itself.
+- The early hand-off models are generated from the late ones, because
+  `write_timing_model` writes the latest clock-to-output arrival only. Each
+  early table keeps the late model's slope over the load and its slews. The
+  top-level runs place the models among kit registers on 12 inputs and 12
+  outputs per mode and corner, not in the chip's own top.
 - The DRC deck runs on the windows that the command draws (not the whole
   die), as the command does for every block.
 - The bank logic does not sit in the channels between facing macros, and
