@@ -148,6 +148,7 @@ check-clock-gate-fault: flow/settings.tcl tests/cases/clock_gate_view.tcl
 signoff: $(FLOW_DIR)/final.gds
 	test "$(abspath $(FLOW_DIR))" = "$(abspath build/flow)"
 	VAM_SCAN_DB=$(abspath $(FLOW_DIR))/final.odb VAM_SCAN_BUILD=$(abspath build/scan_shift_final) tests/scan_shift/run.sh
+	VAM_SCAN_DB=$(abspath $(FLOW_DIR))/final.odb VAM_CAPTURE_BUILD=$(abspath build/scan_capture_final) tests/scan_capture/run.sh
 	signoff run signoff/vam.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory handoff check-views THREADS=$(THREADS)
 
@@ -162,6 +163,7 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl flow/picture.py
 # own checks and protocol models
 include tests/checks.mk
 include tests/scan_shift/scan_shift.mk
+include tests/scan_capture/scan_capture.mk
 include tests/clock_figures/clock_figures.mk
 include flow/handoff.mk
 include model/murphi/model.mk

@@ -241,6 +241,82 @@ scan shift both clock ports carry a 100 MHz test clock with ``test_mode``
 and ``scan_en`` high. The scan ports stand in the RTL with ``scan_out``
 tied low until the chains are stitched.
 
+Scan capture simulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan capture simulation (``make scan-capture``) checks one capture cycle
+in every chain of the final database. The netlist written from the database
+is simulated with the kit's RVT cell models at zero delay, with the register
+output delayed by 0.1 ns as in the shift simulation. Each simulation shifts a
+random pattern into all eight chains, lowers ``scan_en`` for one rising edge
+with ``test_mode`` high, and shifts the captured bits out. At the capture
+edge ``clk`` and ``axi_clk`` rise together, as at every other ``clk`` edge in
+function, and the sensor registers take ``clk`` through the test clock mux.
+
+The expected bits come from the synthesized netlist before scan insertion,
+simulated in the same testbench. Its registers are set by name to the state
+that was shifted into the final netlist, it sees the same input values, and
+it gets the same single edge on both clock ports. The state of each
+register follows from the chain order traced in the database, with one
+inversion per scan register and one per inverter on the chain. The
+functional inputs are random, held from the start of the load to the
+capture. ``bus_in_valid`` is 1 in odd seeds and 0 in even ones, so the bus
+registers capture through the clock gate in half the simulations and hold in
+the other half.
+
+The read data of the 24 macros and the sensor's ``DOUT`` are forced in both
+netlists to the same random word, drawn again for each pattern, so no
+register captures an unknown from a macro. Just before the capture edge the
+testbench also compares every output but ``scan_out`` and the inputs of each
+macro and of the sensor. A bit that differs, or is unknown on either side,
+fails its chain.
+
+A register that is in one netlist only stops the run before the simulation,
+with one exception. A register of the final netlist whose name starts with
+``spare`` at any level of the hierarchy and whose ``D`` is tied to a constant
+expects that constant. The run prints the number of registers compared and
+of spare registers, chain by chain.
+
+``make scan-capture`` runs four simulations (seeds 1 to 4), one pattern
+each, four at a time. ``make scan-capture-fault`` replaces the gate in front
+of ``u_regs/hosts[0]`` by its complement in the final netlist (an AND2 by a
+NAND2 in run R7's layout) and leaves the chain wiring as it is. The run must
+then fail at that register, with the seven other chains and the outputs
+passing. On R7's database it failed with that one register wrong, in chain 5.
+
+On the final database of run R7 all four simulations passed:
+
+===== =========== ========= ============= ===== =======
+chain clock       registers bits checked  wrong unknown
+===== =========== ========= ============= ===== =======
+0-5   ``clk``     1,721     6,884 each    0     0
+6     ``clk``     1,716     6,864         0     0
+7     ``axi_clk`` 108       432           0     0
+===== =========== ========= ============= ===== =======
+
+Every register was compared, and none is a spare. The 33 outputs and the
+inputs of the 24 macros and the sensor matched in each simulation. Between
+2,282 and 3,096 of the 12,150 expected bits differ from the bits loaded,
+depending on the seed. The run
+took 12 min 0 s (54 s for the netlists, tables and compile, 11 min 6 s for
+the four simulations side by side).
+
+The simulation does not check:
+
+- the timing of the capture cycle. It runs at zero delay, and neither mode
+  file times ``test_mode`` high with ``scan_en`` low.
+- ``clk`` edges without an ``axi_clk`` edge, and any sequence longer than one
+  cycle.
+- the macros and the sensor themselves. Their outputs are forced, and only
+  their inputs are compared.
+- faults beyond those that four random patterns expose. No fault coverage is
+  measured, and a unit whose reset register was set in every pattern
+  captured its reset values, not its next state.
+- the synthesized netlist against the RTL. That comparison is sign-off's
+  equivalence check, in function mode.
+- spare registers in a simulation. The database holds none, so that path
+  has only been run on an edited register table.
+
 Port budgets
 ------------
 
