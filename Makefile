@@ -1,4 +1,4 @@
-.PHONY: synth floorplan pdn scan place cts grt route eco final gds views flow-ci check-floorplan-fault check-supply-fault check-fanout-fault check-clock-gate-fault
+.PHONY: synth floorplan pdn scan place cts grt route eco final gds views flow-ci check-floorplan-fault check-supply-fault check-fanout-fault check-clock-gate-fault spares check-spares-fault
 
 # implementation flow
 FLOW_DIR ?= build/flow
@@ -46,7 +46,7 @@ endef
 $(eval $(call content_stamp,synth,$(RTL) $(SDC) flow/config.mk views/thermal_droop_sensor.lef views/thermal_droop_sensor_slow.lib))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,scan,flow/scan.tcl $(SDC) $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,scan,flow/scan.tcl flow/spares.tcl $(SDC) $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/vt.tcl $(SDC) $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/hold.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,grt,flow/grt.tcl flow/hold.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS)))
@@ -131,7 +131,7 @@ check-supply-fault: $(FLOW_DIR)/pdn.odb flow/settings.tcl tests/cases/supply_sho
 # the placement stage must stop on a net that reaches thousands of pins unbuffered
 check-fanout-fault: $(FLOW_DIR)/place.odb flow/settings.tcl tests/cases/unbuffered_scan_en.tcl
 	! $(OPENROAD) tests/cases/unbuffered_scan_en.tcl > $(FLOW_DIR)/unbuffered_scan_en.log 2>&1
-	grep -q "^net scan_en drives 1215[0-9] data pins" $(FLOW_DIR)/unbuffered_scan_en.log
+	grep -q "^net scan_en drives 1222[0-9] data pins" $(FLOW_DIR)/unbuffered_scan_en.log
 	grep -q "1 nets over 200 data pins" $(FLOW_DIR)/unbuffered_scan_en.log
 
 # the flow's clock gate views must stop on a kit view whose arcs differ from
@@ -141,12 +141,28 @@ check-clock-gate-fault: flow/settings.tcl tests/cases/clock_gate_view.tcl
 	! $(OPENROAD) tests/cases/clock_gate_view.tcl > $(FLOW_DIR)/clock_gate_view.log 2>&1
 	grep -q "^stopped: .*asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib: 9 clock gate arcs found, 10 expected" $(FLOW_DIR)/clock_gate_view.log
 
+# spare cells of the final layout by kind, name and place
+spares: $(FLOW_DIR)/final.odb flow/spare_table.tcl
+	$(OPENROAD) -log $(FLOW_DIR)/spares.log flow/spare_table.tcl
+
+# the spare table must stop on a spare gate that drives a net and a spare flop
+# that placement may move
+check-spares-fault: $(FLOW_DIR)/place.odb flow/spare_table.tcl tests/cases/spare_touched.tcl
+	$(OPENROAD) tests/cases/spare_touched.tcl
+	! VAM_SPARES_DB=$(abspath $(FLOW_DIR))/spare_touched.odb VAM_SPARES_TABLE=$(abspath $(FLOW_DIR))/spare_touched.tsv \
+		$(OPENROAD) flow/spare_table.tcl > $(FLOW_DIR)/spare_touched.log 2>&1
+	grep -q "^FAIL spare_[0-9]*_[0-9]*_nand2 is not marked do-not-touch" $(FLOW_DIR)/spare_touched.log
+	grep -q "^FAIL spare_[0-9]*_[0-9]*_nand2 drives net spare_fault_net" $(FLOW_DIR)/spare_touched.log
+	grep -q "^FAIL spare_[0-9]*_[0-9]*_flop is PLACED, not FIRM" $(FLOW_DIR)/spare_touched.log
+	test "$$(grep -c '^FAIL' $(FLOW_DIR)/spare_touched.log)" -eq 3
+
 # the whole sign-off: the design rebuilt to GDS, the project's own checks on the
 # final layout, the command itself, which reads build/flow, then the hand-off
 # views and their read-back
 .PHONY: signoff
 signoff: $(FLOW_DIR)/final.gds
 	test "$(abspath $(FLOW_DIR))" = "$(abspath build/flow)"
+	$(MAKE) --no-print-directory spares THREADS=$(THREADS)
 	VAM_SCAN_DB=$(abspath $(FLOW_DIR))/final.odb VAM_SCAN_BUILD=$(abspath build/scan_shift_final) tests/scan_shift/run.sh
 	VAM_SCAN_DB=$(abspath $(FLOW_DIR))/final.odb VAM_CAPTURE_BUILD=$(abspath build/scan_capture_final) tests/scan_capture/run.sh
 	signoff run signoff/vam.toml -j $(THREADS) $(SIGNOFF_FLAGS)

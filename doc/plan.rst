@@ -392,6 +392,119 @@ The plan's pin counts are about 233 north, 237 south, 397 west and 289 east.
 Signals route on M1 to M7, and M5 to M7 cross the macros, which obstruct M1
 to M4 only.
 
+Spare cells
+-----------
+
+Groups of spare cells are spread over the standard-cell area, so that a late
+fix can be made in the metal layers alone. A group is one row of ten RVT
+cells, 4.806 um wide and 1.30 um2:
+
+====== ========== ========= ==============================================
+kind   cell       width um  use
+====== ========== ========= ==============================================
+tie    TIELOx1    0.162     holds every logic input of the group low
+inv    INVx2      0.216     inversion, or the select of the mux
+buf    BUFx2      0.270     repeater or delay
+nand2  NAND2x1    0.324
+nor2   NOR2x1     0.324
+aoi22  AOI22x1    0.540     also AOI21 with one input held
+oai22  OAI22x1    0.540     also OAI21 with one input held
+mux2   AO22x1     0.486     2:1 mux with the group's inverter on the select
+xor2   XOR2x2     0.594     compare or parity
+flop   SDFHx1     1.350     register, on a scan chain
+====== ========== ========= ==============================================
+
+The cells are of size x1 or x2, since the xp and x1p5 sizes are on the
+flow's don't-use list and a typical fix drives a few nearby loads. The
+inverter is x2 because it may also drive the select of the mux. The kit has
+no 2:1 mux, so the AO22x1 takes its place, and the kit's XOR2x2 is narrower
+than its XOR2x1. The flop is the scan flop that the scan stage gives every
+register. The groups stay idle for the life of the part, and RVT leaks less
+than the LVT and SLVT of the logic.
+
+The scan stage inserts the groups after the scan swap and before its global
+placement. The core is divided into 12 by 8 squares of 26.82 x 26.73 um (a
+nominal pitch of 26 um), and each square with a free row span at least a
+group wide takes one group, as close to the square's center as the rows
+allow. Free means clear of taps, of macros and 2 um around them (their pins
+face the channels), of the blockages between back-to-back macros and of the
+sensor's 5 um halo. 84 squares take a group and 12 lie over macros.
+
+The logic inputs of a group share its tie cell, and its outputs are left
+open. The flop's D is tied low, SE is on ``scan_en`` and CLK is on ``clk``
+from the start, so the tree builder clusters it with the registers around it
+and its clock pin is timed like theirs. After the scan stage's global
+placement each spare flop is chained right after the nearest ``clk``
+register that no other spare follows. A spare flop with no ``clk`` register
+within 25 um is removed, because it would drive a long chain net and have no
+logic to serve. An ECO that takes a spare flop rewires its D and adds loads
+to its QN, and the flop stays on its chain.
+
+Every spare cell is placed FIRM (FIXED in DEF), so that no legalization
+moves it. The gates and the tie are also marked do-not-touch, so that no
+repair resizes, removes or uses them. Global connection skips a cell with
+that mark, so the scan stage connects their supplies first. A flop cannot
+carry the mark, because the database then refuses to connect its pins, and
+the tree, the ``scan_en`` buffering and hold repair must connect them.
+Instead the flop drives its chain through a BUFx2 of its own, and the net
+between the two is marked. Electrical repair sizes every driver to its load
+before it buffers, and timing-driven placement can pull the next register of
+a chain far from a spare flop (92 um for a bus register), so without the
+mark two spare flops came out as SDFHx2. A marked net cannot take a hold
+buffer either, and with the flop driving the next SI pin directly, one such
+pin stayed at -3.8 ps of hold after the tree. The buffer leaves the net beyond
+it to repair. An ECO clears the marks of the cells and nets that it rewires.
+
+The later steps leave the groups alone:
+
+============================== =============================================
+step                           effect on the spare cells
+============================== =============================================
+``repair_tie_fanout``          works on the LVT tie cells only
+electrical, setup and hold     skip the marked gates and nets, and may
+repair                         buffer a flop's SE and SI nets
+SLVT trim                      changes SLVT cells only
+detailed placement, mirroring  leave FIRM cells in place and unmirrored
+clock tree                     connects each flop's CLK to a net of the tree
+============================== =============================================
+
+The trial run in the build folder ``/var/cache/vam-spares`` ran the flow
+through the clock tree and its hold repair. It placed 84 groups with 72
+flops, 828 cells and 104.6 um2, 0.90% of the standard-cell area after the
+tree, and 12,222 registers on the chains. The 12 flops removed sat in the
+channels of the north map banks and at both ends of the bus channel. Global
+routing, routing and the ECO stage were not run on it, so the table above is
+untested for their repairs. It measured the largest distance from a logic
+cell to the nearest spare of each kind on its clock tree database:
+
+====== ====== ============
+kind   cells  largest um
+====== ====== ============
+tie    84     28.1
+inv    84     27.9
+buf    84     27.7
+nand2  84     27.4
+nor2   84     27.0
+aoi22  84     26.8
+oai22  84     26.8
+mux2   84     26.7
+xor2   84     27.2
+flop   72     68.7
+====== ====== ============
+
+On the same database the spare flops' clock pins lay a median 5.5 um and at
+most 37.2 um from the buffer that drives them, 71 of them on leaf nets, with
+at most 33.3 ps of slew at TT on placement parasitics.
+
+``make spares`` writes ``build/flow/reports/spares.tsv`` from the final
+database, with every spare cell by kind, name, cell and place and each
+flop's clock buffer. The script stops on a spare cell that is not FIRM, a
+gate that is not marked or drives a net, a group without one of its gates, a
+spare of another cell than the others of its kind, and a flop that is not
+clocked by ``clk``, not on a chain or whose chain net is not marked. It also
+gives the largest Manhattan distance from a logic cell's center to the
+nearest spare of each kind.
+
 Power
 -----
 

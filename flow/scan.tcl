@@ -32,14 +32,21 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+source $flow_dir/spares.tcl
+
 # placement to stitch by
 global_placement -density $place_density
 
 # chains by clock: axi_clk registers on their own chain, every other register,
 # the sensor domain's included, on the clk chains
 set chain_flops [dict create clk {} axi_clk {}]
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm QN] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
     continue
   }
   set clocks [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
@@ -120,9 +127,6 @@ if {[llength $chains] != $scan_chain_count} {
   error "[llength $chains] chains built, $scan_chain_count planned"
 }
 
-set report [open $build_dir/reports/scan_chains.rpt w]
-puts $report [format "%-6s %-8s %7s  %s" chain clock length "first / last register"]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_$primary_vt]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set flops [lindex $chains $chain]
   if {[llength $flops] == 0} {
@@ -134,8 +138,63 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     incr end -1
   }
   if {$end != $last} {
-    set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
+    lset chains $chain [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
   }
+}
+
+# Each spare flop follows the nearest clk register that no other spare
+# follows. In band order the spares of a sparse band followed one another up
+# to 100 um apart. A spare flop with no clk register within 25 um is removed
+# from its group, because the net that it drives is kept from repair (below)
+# and would run far.
+set spare_flop_reach [expr {25.0 * $dbu}]
+set clk_places {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  if {[lindex $scan_clocks $chain] eq "clk"} {
+    foreach inst [lindex $chains $chain] {
+      lappend clk_places $inst {*}[$inst getLocation]
+    }
+  }
+}
+set spare_followers {}
+set removed_spares {}
+foreach spare $spare_flops {
+  lassign [$spare getLocation] spare_x spare_y
+  set nearest ""
+  set nearest_distance 1e30
+  foreach {inst x y} $clk_places {
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$distance < $nearest_distance && ![dict exists $spare_followers $inst]} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest_distance > $spare_flop_reach} {
+    set output [[$spare findITerm QN] getNet]
+    lappend removed_spares [$spare getName]
+    odb::dbInst_destroy $spare
+    odb::dbNet_destroy $output
+    continue
+  }
+  dict set spare_followers $nearest $spare
+}
+puts "spare flops: [dict size $spare_followers] chained, [llength $removed_spares] removed: $removed_spares"
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set flops {}
+  foreach inst [lindex $chains $chain] {
+    lappend flops $inst
+    if {[dict exists $spare_followers $inst]} {
+      lappend flops [dict get $spare_followers $inst]
+    }
+  }
+  lset chains $chain $flops
+}
+
+set report [open $build_dir/reports/scan_chains.rpt w]
+puts $report [format "%-6s %-8s %7s  %s" chain clock length "first / last register"]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_$primary_vt]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set flops [lindex $chains $chain]
 
   # scan input port to the first register, each QN to the next SI
   set scan_in [$block findBTerm scan_in\[$chain\]]
@@ -147,6 +206,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
+    if {[string match spare_* [$inst getName]]} {
+      set buffer [odb::dbInst_create $block $buffer_master chain_buffer_[$inst getName]]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block [$inst getName]_chain]
+      [$buffer findITerm Y] connect $net
+    }
   }
 
   # the scan output port takes the last QN through a buffer in place of its tie
@@ -175,6 +240,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 close $report
 puts [read [set report [open $build_dir/reports/scan_chains.rpt]]]
 close $report
+
+# A spare flop drives its chain through a buffer of its own, and the net
+# between them is marked do-not-touch, so that no repair upsizes the flop.
+# Electrical repair sizes every driver to its load first, and timing-driven
+# placement can pull the next register away (92 um for a bus register in a
+# trial run), so two spare flops came out as SDFHx2 without the mark. The
+# buffer leaves the net beyond it to repair, since hold repair cannot reach a
+# marked net and left an SI pin at -3.8 ps when the flop drove it directly.
+dict for {inst spare} $spare_followers {
+  [[$spare findITerm QN] getNet] setDoNotTouch 1
+}
 
 global_connect
 write_db $scan_db

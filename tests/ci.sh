@@ -40,6 +40,7 @@ step views-check-selftest make --no-print-directory check-views-selftest
 step fanout-check-fault make --no-print-directory check-fanout-fault THREADS="$threads"
 step clock-gate-view-fault make --no-print-directory check-clock-gate-fault THREADS="$threads"
 step supply-check-fault make --no-print-directory check-supply-fault THREADS="$threads"
+step spares-check-fault make --no-print-directory check-spares-fault THREADS="$threads"
 step scan-shift make --no-print-directory scan-shift-fault
 step signoff-early signoff run signoff/vam.toml --early build/flow/place.odb -j "$threads" --out build/signoff/early
 

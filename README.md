@@ -191,9 +191,9 @@ the macro-model test, the bank-level bench, the four-state reset simulation
 and the checks' self-tests, then the flow through placement with the
 floorplan and scan check, the north-path check, the SLVT share, the fault
 cases of the floorplan check, of the hand-off read-back, of the placement
-stage's fanout check and of the supply check, the scan shift simulation with
-its fault case and `signoff run --early` on the placed database, and ends
-with a line `N passed, N failed`.
+stage's fanout check, of the supply check and of the spare cell table, the
+scan shift simulation with its fault case and `signoff run --early` on the
+placed database, and ends with a line `N passed, N failed`.
 
 The whole sign-off, from a clean checkout to GDS, then the project's scan
 shift simulation, the command on the final database, the hand-off views and
@@ -206,7 +206,8 @@ memory in detailed routing):
 `runs/signoff.csv`. `make handoff` writes the hand-off views of the final
 database to `build/handoff/`, and `make check-views` reads them back; both
 are listed in `doc/integration.rst`. `make clock-figures` reads the clock
-trees' insertion delay, skew and phase on the final database.
+trees' insertion delay, skew and phase on the final database, and
+`make spares` lists its spare cells in `build/flow/reports/spares.tsv`.
 
 Stages one at a time: `make synth`, `floorplan`, `pdn`, `scan`, `place`,
 `cts`, `grt`, `route`, `eco`, `final` and `gds`, each in `build/flow/`
