@@ -374,3 +374,14 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - integration notes, hand-off section
+   * - T1
+     - 978fdbe tree and hold scripts, on R7's placed database
+     - global route with hold repair (tree stage replayed, no routing)
+     - +11.8
+     - 
+     - func +9.8, shift +10.1 (FF, flow's sessions)
+     - 
+     - not run
+     - 
+     - 81,374
+     - :doc:`tree_and_hold`

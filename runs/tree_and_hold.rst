@@ -101,5 +101,8 @@ FF in the flow's sessions). The shift session saw 0 unconstrained endpoints
 with the edited views and 576 with the kit's (one check on T1's ``cts.odb``).
 The shift session repairs what the function session left. With more input
 paths padded in function mode, R8 and T1 left it about 88 misses against
-R7's 257, and the cause of that fall was not separated further. Not checked: the global-route stage's sessions, the router and
-the ECO stage with these scripts, which the release run covers.
+R7's 257, and the cause of that fall was not separated further. T1 went on through global route with its two hold sessions. The stage read
++11.8 ps of setup at SS after its repair (R7 +14.0 ps), and its hold sessions
+placed 360 buffers in function mode and 13 in shift mode (R7 373 and 12).
+Not checked: the router and the ECO stage with these scripts, which the
+release run covers.
