@@ -1,10 +1,13 @@
-.PHONY: synth floorplan pdn scan place cts grt route eco final gds views flow-ci check-floorplan-fault check-supply-fault check-fanout-fault check-clock-gate-fault spares check-spares-fault
+.PHONY: synth floorplan pdn scan place cts grt route eco final gds views flow-ci check-floorplan-fault check-supply-fault check-fanout-fault check-clock-gate-fault spares check-spares-fault check-eco-markers-fault
 
 # implementation flow
 FLOW_DIR ?= build/flow
 THREADS ?= 8
 SDC ?= constraints/func.sdc
 RTL ?= $(sort $(wildcard rtl/*.sv))
+# 1 lets the ECO stage write its database with router markers left, which the
+# final report then marks as failing
+ECO_KEEP_MARKERS ?= 0
 
 FLOW_ENV = VAM_FLOW_DIR=$(abspath $(FLOW_DIR)) VAM_SDC=$(abspath $(SDC)) VAM_THREADS=$(THREADS)
 OPENROAD = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -40,7 +43,7 @@ views: $(FLOW_DIR)/views/vam_slow.lib $(FLOW_DIR)/views/vam_fast.lib
 define content_stamp
 $(STAMPS)/$(1).sha: stamp-always
 	@mkdir -p $(STAMPS)
-	@cat $(2) | sha256sum > $$@.new
+	@{ cat $(2); $(if $(3),echo '$(3)';) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call content_stamp,synth,$(RTL) $(SDC) flow/config.mk views/thermal_droop_sensor.lef views/thermal_droop_sensor_slow.lib))
@@ -51,8 +54,8 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/vt.tcl $(SDC) $(FLOW_SETTI
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/hold.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,grt,flow/grt.tcl flow/hold.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_repair.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,final,flow/final.tcl $(SDC) $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_repair.tcl flow/router_markers.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS),ECO_KEEP_MARKERS=$(ECO_KEEP_MARKERS)))
+$(eval $(call content_stamp,final,flow/final.tcl flow/router_markers.tcl $(SDC) $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,gds,flow/gds.py))
 $(eval $(call content_stamp,views,flow/views.tcl $(SDC) $(FLOW_SETTINGS)))
 
@@ -99,7 +102,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(STAMPS)/eco.sha
 	$(call ECO_REPAIR,fast,func,route)
 	$(call ECO_REPAIR,fast,shift,eco_fast_func)
 	$(call ECO_REPAIR,slow,func,eco_fast_shift)
-	$(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+	VAM_ECO_KEEP_MARKERS=$(ECO_KEEP_MARKERS) $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(STAMPS)/final.sha
 	$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl
@@ -155,6 +158,15 @@ check-spares-fault: $(FLOW_DIR)/place.odb flow/spare_table.tcl tests/cases/spare
 	grep -q "^FAIL spare_[0-9]*_[0-9]*_nand2 drives net spare_fault_net" $(FLOW_DIR)/spare_touched.log
 	grep -q "^FAIL spare_[0-9]*_[0-9]*_flop is PLACED, not FIRM" $(FLOW_DIR)/spare_touched.log
 	test "$$(grep -c '^FAIL' $(FLOW_DIR)/spare_touched.log)" -eq 3
+
+# the ECO stage must stop on a router report with markers, and go on with
+# ECO_KEEP_MARKERS=1
+check-eco-markers-fault: flow/router_markers.tcl tests/cases/eco_markers.tcl tests/cases/eco_drc_markers.rpt
+	@mkdir -p $(FLOW_DIR)
+	! openroad -no_init -no_splash -exit tests/cases/eco_markers.tcl > $(FLOW_DIR)/eco_markers.log 2>&1
+	grep -q "^stopped: 3 router markers left by the ECO routing" $(FLOW_DIR)/eco_markers.log
+	VAM_ECO_KEEP_MARKERS=1 openroad -no_init -no_splash -exit tests/cases/eco_markers.tcl > $(FLOW_DIR)/eco_markers_kept.log 2>&1
+	grep -q "^router markers: 3, kept" $(FLOW_DIR)/eco_markers_kept.log
 
 # the whole sign-off: the design rebuilt to GDS, the project's own checks on the
 # final layout, the command itself, which reads build/flow, then the hand-off

@@ -1,9 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/router_markers.tcl
 
 set repaired_db $build_dir/eco_slow_func.odb
 set eco_db $build_dir/eco.odb
+set drc_report $build_dir/reports/eco_drc.rpt
+set keep_markers [setting_from_env VAM_ECO_KEEP_MARKERS 0]
 
-file delete -force $build_dir/reports/eco_drc.rpt
+file delete -force $drc_report $eco_db
 read_db $repaired_db
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -45,7 +48,7 @@ check_placement -verbose
 # too and the router runs again.
 proc route_changes {} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -save_guide_updates -verbose 1} error]
+  set failed [catch {detailed_route -output_drc $::drc_report -save_guide_updates -verbose 1} error]
   set messages [utl::teeStringEnd]
   return [list $failed $error $messages]
 }
@@ -80,4 +83,7 @@ foreach net $unrouted {
     error "[$net getName] is still without wires"
   }
 }
+
+# no marker may be left unless the run asks to keep them
+check_router_markers $drc_report $keep_markers
 write_db $eco_db

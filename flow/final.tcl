@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/router_markers.tcl
 
 set eco_db $build_dir/eco.odb
 set final_db $build_dir/final.odb
@@ -17,15 +18,14 @@ write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
 write_verilog $build_dir/final_physical.v
 
-# antennas and router markers
+# antennas, and the markers that the ECO routing left, which only
+# ECO_KEEP_MARKERS=1 lets through to this stage
 check_antennas -report_file $build_dir/reports/antenna.rpt
-set markers 0
-foreach report_name {route_drc.rpt eco_drc.rpt} {
-  if {[file exists $build_dir/reports/$report_name]} {
-    set drc [open $build_dir/reports/$report_name]
-    set markers [regexp -all -line {^violation type} [read $drc]]
-    close $drc
-  }
+set markers [llength [read_router_markers $build_dir/reports/eco_drc.rpt]]
+if {$markers > 0} {
+  set router_check "FAIL $markers markers kept by the ECO stage (ECO_KEEP_MARKERS=1)"
+} else {
+  set router_check PASS
 }
 
 # extracted timing at the slow corner; the fast corner's figures belong to
@@ -68,6 +68,7 @@ puts $report "cells $cells"
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "slvt_share_pct [format %.2f [expr {100.0 * $slvt_cells / $cells}]]"
 puts $report "router_markers $markers"
+puts $report "router_check $router_check"
 puts $report "func_setup_wns_slow_ps [format %.1f [sta::worst_slack -corner slow -max]]"
 puts $report "func_hold_wns_slow_ps [format %.1f [sta::worst_slack -corner slow -min]]"
 close $report

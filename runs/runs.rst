@@ -385,3 +385,47 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 81,374
      - :doc:`tree_and_hold`
+   * - Q1
+     - b9388f7, R7's ECO routing session on a copy of its inputs
+     - ECO routing, 32 min, 29.8 GB
+     - 
+     - 
+     - 
+     - 
+     - 171 markers after pass 0, 131 after pass 1, 0 after pass 3
+     - 
+     - 
+     - :doc:`eco_route_time`
+   * - Q5
+     - b9388f7, routing in a window with the other nets fixed, trial
+     - ECO routing, 2 min 23 s, 7.0 GB, then final stage
+     - +20.2 (final stage)
+     - 
+     - 
+     - 
+     - 0 router markers; sign-off routing check: 12 items
+     - 
+     - 81,818
+     - :doc:`eco_route_time`
+   * - Q7
+     - b9388f7, Q5 with a check of the window and a second attempt, trial
+     - ECO routing, stopped in the second attempt (DRT-0218)
+     - 
+     - 
+     - 
+     - 
+     - 12 markers in the window check
+     - 
+     - 
+     - :doc:`eco_route_time`
+   * - Q8
+     - b9388f7, R7's ECO routing session in single steps without its second pass, trial
+     - ECO routing, stopped after 18 min (DRT-0206)
+     - 
+     - 
+     - 
+     - 
+     - 171 markers after pass 0, 22 after the first marker pass
+     - 
+     - 
+     - :doc:`eco_route_time`

@@ -41,6 +41,7 @@ step fanout-check-fault make --no-print-directory check-fanout-fault THREADS="$t
 step clock-gate-view-fault make --no-print-directory check-clock-gate-fault THREADS="$threads"
 step supply-check-fault make --no-print-directory check-supply-fault THREADS="$threads"
 step spares-check-fault make --no-print-directory check-spares-fault THREADS="$threads"
+step eco-markers-fault make --no-print-directory check-eco-markers-fault
 step scan-shift make --no-print-directory scan-shift-fault
 step signoff-early signoff run signoff/vam.toml --early build/flow/place.odb -j "$threads" --out build/signoff/early
 

@@ -125,9 +125,11 @@ run R7; the outline has not changed since run R2.
   from the kept databases (one gate's threshold and one tree level; the V1
   rail cuts for most of the drop), but the drop shares are estimates, not
   reruns with one change at a time.
-- The ECO stage does not stop when its routing leaves markers. The final
-  stage counts them in `final.rpt` (`router_markers`) and goes on to write the
-  final database and GDS, so only sign-off's routing check fails on them.
+- The ECO routing session takes 30 minutes and 29 GB for R7's 36 nets, as its
+  first two passes cover the whole die. A session that sees only a window
+  around the changed nets took under three minutes, but failed sign-off's
+  routing check on 12 items and lost the pins' stored access points, so the
+  stage does not use it (`runs/eco_route_time.rst`).
 - Three mutants survive the bench (29 of 30 and 18 of 20 caught). Each is
   followed cycle by cycle in `runs/mutants.rst`: what they change is either
   invisible at the ports or a time that the specification does not bound.
@@ -191,9 +193,10 @@ the macro-model test, the bank-level bench, the four-state reset simulation
 and the checks' self-tests, then the flow through placement with the
 floorplan and scan check, the north-path check, the SLVT share, the fault
 cases of the floorplan check, of the hand-off read-back, of the placement
-stage's fanout check, of the supply check and of the spare cell table, the
-scan shift simulation with its fault case and `signoff run --early` on the
-placed database, and ends with a line `N passed, N failed`.
+stage's fanout check, of the supply check, of the spare cell table and of
+the ECO stage's marker check, the scan shift simulation with its fault case
+and `signoff run --early` on the placed database, and ends with a line
+`N passed, N failed`.
 
 The whole sign-off, from a clean checkout to GDS, then the project's scan
 shift simulation, the command on the final database, the hand-off views and
@@ -216,3 +219,6 @@ A stage is rebuilt when the content of its scripts or inputs changes. The
 flow and sign-off read the same mode files. Hold is repaired at the fast
 corner alone, one mode a session, after the tree, at global route and in the
 ECO stage, which then repairs the slow corner and routes the changed nets.
+The ECO stage stops when its routing leaves a router marker, and writes no
+database. `make eco ECO_KEEP_MARKERS=1` writes it all the same, and the final
+stage then reports `router_check FAIL` with the count in `final.rpt`.
