@@ -330,6 +330,72 @@ signal is routed over it below M6. Its ``VDDS`` region is described under
 Power. All of this lies inside the block, and the top's only duty there is to
 place the two ``VDDS`` bumps and keep ``VDD`` off them.
 
+Spare cells
+-----------
+
+Release 1.0's database holds no spare cells. The flow now places groups of
+spare cells over the standard-cell area, so that a late fix can be made in the
+metal layers alone. The figures below come from run R9, which stopped in the
+ECO stage, on its database after global routing. Every group is one row of ten RVT
+cells, 4.806 um wide:
+
+====== ======================= ==========================================
+kind   cell                    use
+====== ======================= ==========================================
+tie    ``TIELOx1_ASAP7_75t_R`` holds every logic input of the group low
+inv    ``INVx2_ASAP7_75t_R``   inversion, or the select of the mux
+buf    ``BUFx2_ASAP7_75t_R``   repeater or delay
+nand2  ``NAND2x1_ASAP7_75t_R``
+nor2   ``NOR2x1_ASAP7_75t_R``
+aoi22  ``AOI22x1_ASAP7_75t_R``
+oai22  ``OAI22x1_ASAP7_75t_R``
+mux2   ``AO22x1_ASAP7_75t_R``  2:1 mux with the group's inverter on the
+                               select
+xor2   ``XOR2x2_ASAP7_75t_R``
+flop   ``SDFHx1_ASAP7_75t_R``  register, on a scan chain
+====== ======================= ==========================================
+
+The core is divided into 12 by 8 squares of 26.82 x 26.73 um, and each square
+with a free row span at least a group wide takes one group near its center. No
+group lies on a tap column, within 2 um of a macro, in the blockages between
+back-to-back macros or in the sensor's 5 um halo, so the 12 squares over
+macros have none. A group is named by its square, and its cells are
+``spare_COLUMN_ROW_KIND`` (column 0 to 11 from the west, row 0 to 7 from the
+south). R9 has 84 groups with 828 cells. The 12 groups at both ends of the
+bus channel (columns 0 and 11, rows 3 and 4) and in the channels of the north
+map banks (rows 6 and 7) have no flop, because no ``clk`` register lies within
+25 um of them, so R9 has 72 spare flops.
+
+Every spare cell is placed FIXED. The logic inputs of a group are tied low
+through the group's tie cell, and the gates' outputs are left open. The gates
+and the tie cell are marked do-not-touch, so that no repair sizes, removes or
+uses them. Each spare flop has its clock pin on the ``clk`` tree like the
+registers around it, its ``SE`` on ``scan_en`` and its ``D`` tied low, and
+its ``QN`` drives the next scan input of its chain through a ``BUFx2`` of its
+own (``chain_buffer_spare_COLUMN_ROW_flop``) over a net marked do-not-touch.
+On R9's database after global routing the spare flops' clock pins lay a
+median 5.5 um and at most 34.4 um from the clock buffer that drives them.
+
+``make spares`` reads the final database in ``FLOW_DIR`` and writes
+``build/flow/reports/spares.tsv``, one line for every spare cell with its
+kind, name, cell, center and orientation in um, and for a flop the clock
+buffer that drives it and the distance to it. It stops on a spare cell that is
+not FIXED, a gate that is not marked or that drives a net, a group that lacks
+one of its gates and a flop that is not clocked by ``clk`` or not on a chain.
+It also gives the largest Manhattan distance from a logic cell's center to the
+nearest spare of each kind. On the same database every logic cell lay within
+28.1 um of a spare gate of every kind and within 68.7 um of a spare flop.
+
+A metal-only change takes the spares nearest to the logic that it changes.
+For a gate, the inputs that it needs are taken off the group's tie net and
+wired to their drivers, and its output is wired to its loads. Inputs that it
+does not need stay on the tie net. For a flop, ``D`` is taken off the tie net
+and wired to the new logic, and the new loads are added to ``QN``. The flop
+keeps its clock, ``SE`` and chain connections, so the chain lengths above do
+not change. The change clears the do-not-touch mark of every cell and net
+that it rewires. It leaves the outline, the pins and the LEF as they are, and
+the hand-off files are written again from the changed database.
+
 Estimates
 ---------
 

@@ -429,3 +429,14 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - :doc:`eco_route_time`
+   * - R9
+     - 1371adb, make signoff from a fresh clone and an empty folder
+     - ECO stage, stopped on 156 router markers (no final database)
+     - +18.1 (global route)
+     - 
+     - 
+     - 
+     - route 0; ECO 156 (78 M1, 78 M2 spacing)
+     - 
+     - 82,226 (global route)
+     - :doc:`release_run_r9`

@@ -66,7 +66,8 @@ done < "$work/all.rows"
     printf '%-6s %-6s %-8s %6s %9s %6s %8s %8s %8s %8s\n' "$mode" "$corner" "$clock" "$sinks" "$registers" "$macros" \
       "$low" "$mean" "$high" "$skew"
   done
-  grep '^freed ' "$work/all.rows" | while read -r _ mode corner clock count port; do
+  # the flow's clock gate views leave no sink to free, so there may be no such row
+  { grep '^freed ' "$work/all.rows" || true; } | while read -r _ mode corner clock count port; do
     echo "$mode $corner: $count $clock sinks behind the clock gate read with $port free"
   done
   echo

@@ -17,6 +17,32 @@ equals R6's (the picture too), drawn by
 map macros dark grey, count macros lighter grey, the sensor red, and each
 unit's cells in a color of its own. Fill and decap cells are left out.
 
+## Release 1.1, in progress
+
+**Status: not signed off.** Release 1.0 below is the signed-off release. The
+flow of release 1.1 (commit 1371adb) adds spare cells, early and late timing
+models, a scan capture simulation, the ECO stage's stop on router markers,
+clock gate views that let the flow time the bus registers in shift mode, and
+three fixes to the tree stage and the hold sessions. The RTL stays frozen at
+9df37bb, and the outline, pins, macro places, power grid and limits are as
+released.
+
+Its first run from an empty folder, R9 (`runs/release_run_r9.rst`), reached
+the ECO stage in 1 h 24 min and stopped there after 2 h 54 min: the ECO
+routing left 156 router markers, M1 and M2 spacing at pins of clock nets that
+carry the tree's non-default rule, beside the supply rails. The new stop
+wrote no final database or GDS, so there is no sign-off of release 1.1 yet,
+and the figures of release 1.0 still stand.
+
+| change | reason | record |
+| --- | --- | --- |
+| 84 spare groups of ten RVT cells on a 26 um grid, 72 spare scan flops on the chains | a late function change costs metal layers only | design plan, spare cells; `make spares` |
+| early models `vam_early_CORNER.lib` and `vam_shift_early_CORNER.lib` beside the late ones, read back one-sided | the top can check hold on paths from the block | integration notes, hand-off files; run V2 |
+| the ECO stage stops on router markers (`ECO_KEEP_MARKERS=1` goes on) | no final database or GDS from a routing with markers | `runs/eco_route_time.rst`, run R9 |
+| clock gate views with the rising arc kept at `scan_en` = 1 | the shift sessions time the 288 bus registers | `runs/shift_clock_gate.rst` |
+| far registers moved off branch nets too, the `axi_clk` delay chain placed between its root and the port, the port reference picked after the parasitics | no late move in the ECO stage, no cell cluster at the core edge, hold repair on the right reference | `runs/tree_and_hold.rst`, run T1 |
+| scan capture simulation against the synthesized netlist | the chains capture, not only shift | design plan, scan capture |
+
 ## Release 1.0
 
 **Status: signed off.** Release 1.0 is the commit that adds this section,
@@ -118,35 +144,34 @@ run R7; the outline has not changed since run R2.
 
 ## Open
 
-- The clock tree stage moves registers far from their buffer on leaf nets
-  only; the ECO stage moves those on branch nets (two in R6).
+- Release 1.1 is not signed off. Run R9 stopped in the ECO stage on 156
+  router markers, M1 and M2 spacing between supply rails and clock nets that
+  carry the tree's non-default rule, none of them changed by the ECO
+  (`runs/release_run_r9.rst`). A trial with the rule taken off those nets
+  (run N1) is the next step.
+- The ECO stage's routing session covers the whole die in its first two
+  passes, so it takes as long for a few nets as for many: 30 minutes and
+  29 GB for R7's 36 nets, and 1 h 30 min in three attempts for R9's 15
+  nets, twice restarted on a pin that had lost its access point (DRT-1231).
+  A session that sees only a
+  window around the changed nets took under three minutes, but failed
+  sign-off's routing check on 12 items and lost the pins' stored access
+  points, so the stage does not use it (`runs/eco_route_time.rst`).
+- The tree stage moves registers more than 30 um from their clock buffer, but
+  hold buffers and legalization after it can push one just past the limit.
+  In R9 the ECO stage moved one such register (`u_bank3/ram_write_data[74]`,
+  30.7 um).
+- Twelve of the 84 spare groups have no flop, because no `clk` register lies
+  within 25 um of them (north bank channels and both ends of the bus
+  channel), so the nearest spare flop can be up to 68.7 um from a logic
+  cell.
 - Setup at SS fell from +44.8 ps (S4) to +20.4 ps (S6) on a different path,
   and the VDD drop rose from 1.39% to 1.51%. `runs/drift.rst` traces both
-  from the kept databases (one gate's threshold and one tree level; the V1
-  rail cuts for most of the drop), but the drop shares are estimates, not
-  reruns with one change at a time.
-- The ECO routing session takes 30 minutes and 29 GB for R7's 36 nets, as its
-  first two passes cover the whole die. A session that sees only a window
-  around the changed nets took under three minutes, but failed sign-off's
-  routing check on 12 items and lost the pins' stored access points, so the
-  stage does not use it (`runs/eco_route_time.rst`).
+  from the kept databases, but the drop shares are estimates, not reruns with
+  one change at a time.
 - Three mutants survive the bench (29 of 30 and 18 of 20 caught). Each is
   followed cycle by cycle in `runs/mutants.rst`: what they change is either
   invisible at the ports or a time that the specification does not bound.
-- In the flow's own OpenROAD sessions in shift mode, the 288 bus registers
-  behind the kit's clock gate get no rising clock edge, so 576 endpoints read
-  as unconstrained there and the flow's shift hold sessions do not see those
-  registers. Sign-off's shift reports do time them (its worst shift hold paths
-  end at them). `runs/shift_clock_gate.rst` gives the cause: the gate's only
-  rising CLK to GCLK arc has no condition, and the timer disables it once the
-  falling arc's condition (ENA + !ENA*SE) is constant 1. Sign-off reads its
-  own SEQ copy without that condition. On R6's database, with such views, the
-  flow's view of the 576 endpoints matches S6's (run K1); the released flow
-  does not read them.
-- The shift hand-off models leave `scan_en` free instead of holding it at 1,
-  because they alone time `scan_en` itself. On R7's database (run V2) at SS,
-  TT and FF they have the same 3,404 figures as a model with `scan_en` held
-  at 1 on the edited clock gate views, plus 8 figures for `scan_en` itself.
 - The early hand-off models are generated from the late ones, because
   `write_timing_model` writes the latest clock-to-output arrival only. Each
   early table keeps the late model's slope over the load and its slews. The
@@ -157,8 +182,11 @@ run R7; the outline has not changed since run R2.
 - The bank logic does not sit in the channels between facing macros, and
   the bus registers are spread between x = 51 and 285 um instead of beside the
   sensor halo; a placement region for them made global placement diverge.
-- The scan shift simulation takes about 9 minutes a run and checks the
-  chains' connection at zero delay, not a capture cycle.
+- The scan simulations run at zero delay. The shift check (about 9 minutes)
+  checks the chains' connection, and the capture check (about 12 minutes,
+  four random patterns) one capture cycle against the synthesized netlist,
+  with the macros' read data forced. Neither measures fault coverage, and the
+  capture cycle's timing rests on STA.
 
 ## Layout of the repository
 
@@ -198,10 +226,14 @@ the ECO stage's marker check, the scan shift simulation with its fault case
 and `signoff run --early` on the placed database, and ends with a line
 `N passed, N failed`.
 
-The whole sign-off, from a clean checkout to GDS, then the project's scan
-shift simulation, the command on the final database, the hand-off views and
-their read-back (about three and a half hours on 8 threads, and 30 GB of
-memory in detailed routing):
+The whole sign-off, from a clean checkout to GDS, then the spare cell
+table, the project's scan shift and scan capture simulations, the command on
+the final database, the hand-off views and their read-back, on 8 threads and
+with 30 GB of memory in detailed routing. Release 1.0's run R7 took 2 h 51 min
+from an empty folder to the end of the read-back, and the same commit took
+5 h 50 min on another build machine. Release 1.1's run R9 reached the ECO
+stage in 1 h 24 min, and its ECO routing took 1 h 30 min in three attempts
+before it stopped, so a run is planned to end within a session's six hours:
 
     make signoff
 
