@@ -70,12 +70,34 @@ ended at 0. R8's ended at 228 markers on the same chain.
 The router peaked at 30.3 GB (``time -v``), and the run took 2 h 54 min up to
 the stop.
 
-What follows
-------------
+Trial N1
+--------
+
+N1 ran R9's ECO routing session once more on R9's ``eco_slow_func.odb`` and
+net lists (folder ``/var/cache/vam-ndr``, flow of 1371adb, 8 threads) with
+the non-default rule taken off the 36 clock nets before routing, and nothing
+else changed::
+
+    nets to route: 15
+    non-default rules cleared: 36
+    [INFO DRT-0199]   Number of violations = 34.
+    [INFO DRT-0199]   Number of violations = 0.
+
+============================== ================ ================
+figure                         R9               N1
+============================== ================ ================
+attempts                       3 (two DRT-1231) 1
+markers after passes 0 and 1   112, 78          34, 0
+markers at the end             156              0
+wall time of the session       1 h 30 min       25 min 36 s
+peak memory                    30.3 GB          29.7 GB
+============================== ================ ================
+
+The ECO stage now takes the rule off before it routes. N1's database went no
+further: the final stage, sign-off and the hand-off were not run on it, and
+which untouched nets its routing changed was not compared.
 
 The stop itself worked as planned: no ``eco.odb``, final database or GDS
-was written. A trial routes R9's ECO once more with the non-default rules
-taken off the clock nets first (run N1, folder ``/var/cache/vam-ndr``), to
-test whether the rule is the cause. Not done: ``ECO_KEEP_MARKERS=1`` on R9,
-which reruns the whole ECO stage (its setting is part of the stage's stamp)
-and would give sign-off a database to measure the miss on.
+was written for R9. Not done: ``ECO_KEEP_MARKERS=1`` on R9, which reruns the
+whole ECO stage (its setting is part of the stage's stamp) and would give
+sign-off a database to measure the miss on.

@@ -440,3 +440,14 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 82,226 (global route)
      - :doc:`release_run_r9`
+   * - N1
+     - 1371adb ECO routing with the clock nets' non-default rule taken off, on R9's ECO inputs
+     - ECO routing, 25 min 36 s, 29.7 GB
+     - 
+     - 
+     - 
+     - 
+     - 34 markers after pass 0, 0 after pass 1
+     - 
+     - 
+     - :doc:`release_run_r9`

@@ -32,7 +32,9 @@ the ECO stage in 1 h 24 min and stopped there after 2 h 54 min: the ECO
 routing left 156 router markers, M1 and M2 spacing at pins of clock nets that
 carry the tree's non-default rule, beside the supply rails. The new stop
 wrote no final database or GDS, so there is no sign-off of release 1.1 yet,
-and the figures of release 1.0 still stand.
+and the figures of release 1.0 still stand. Routed again without that rule
+(run N1), R9's ECO ended clean, and the ECO stage now takes the rule off
+before it routes.
 
 | change | reason | record |
 | --- | --- | --- |
@@ -147,8 +149,9 @@ run R7; the outline has not changed since run R2.
 - Release 1.1 is not signed off. Run R9 stopped in the ECO stage on 156
   router markers, M1 and M2 spacing between supply rails and clock nets that
   carry the tree's non-default rule, none of them changed by the ECO
-  (`runs/release_run_r9.rst`). A trial with the rule taken off those nets
-  (run N1) is the next step.
+  (`runs/release_run_r9.rst`). With the rule taken off those nets, the same
+  ECO routing ended with no marker in one attempt (run N1, 25 min), and the
+  ECO stage now does that. A new run from an empty folder is the next step.
 - The ECO stage's routing session covers the whole die in its first two
   passes, so it takes as long for a few nets as for many: 30 minutes and
   29 GB for R7's 36 nets, and 1 h 30 min in three attempts for R9's 15
