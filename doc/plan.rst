@@ -468,14 +468,15 @@ detailed placement, mirroring  leave FIRM cells in place and unmirrored
 clock tree                     connects each flop's CLK to a net of the tree
 ============================== =============================================
 
-The trial run in the build folder ``/var/cache/vam-spares`` ran the flow
+Trial run T2, on R7's synthesis and floorplan with the flow of 0ca1c09, ran
 through the clock tree and its hold repair. It placed 84 groups with 72
 flops, 828 cells and 104.6 um2, 0.90% of the standard-cell area after the
 tree, and 12,222 registers on the chains. The 12 flops removed sat in the
-channels of the north map banks and at both ends of the bus channel. Global
-routing, routing and the ECO stage were not run on it, so the table above is
-untested for their repairs. It measured the largest distance from a logic
-cell to the nearest spare of each kind on its clock tree database:
+channels of the north map banks and at both ends of the bus channel. Run R9
+placed the same groups and flops and routed them, and its ECO stage stopped
+on router markers elsewhere, so the table above is untested for the ECO
+stage's repairs. T2 measured the largest distance from a logic cell to the
+nearest spare of each kind on its clock tree database:
 
 ====== ====== ============
 kind   cells  largest um

@@ -451,3 +451,14 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - :doc:`release_run_r9`
+   * - T2
+     - 0ca1c09 spare cells, on R7's synthesis and floorplan
+     - tree stage with hold repair
+     - +18.4
+     - 
+     - func +12.4, shift +15.0 (FF, flow's sessions)
+     - 
+     - not run
+     - 
+     - 
+     - design plan, spare cells
