@@ -1,8 +1,9 @@
 Design review findings
 ======================
 
-The plan was reviewed twice before design work, by reading the requirements
-and the plan and working concrete cases through them. The table keeps each
+The plan was reviewed twice before design work, and the plan of release 1.1
+once before that release, by reading the requirements and the plan and
+working concrete cases through them. The table keeps each
 failing case that held for the plan, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=...``).
@@ -207,3 +208,66 @@ Protocol models
      - serious
      - The forwarded word stays until the next compare replaces it.
      - pipeline model; ``test=sameset``; bank-level bench
+
+Release 1.1 plan review
+-----------------------
+
+The plan of release 1.1 (spare cells, early and late timing models, the
+flow's own stops, a scan capture check) was read once more against the
+released project before work on it. Each of its five cases changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR14
+     - A spare scan flop with its clock, D, SE and SI tied is an
+       unconstrained endpoint, which stops the flow's constraint check and
+       fails sign-off's ``constrained`` item. Wiring its clock in a later ECO
+       makes a long clock branch.
+     - serious
+     - Each spare flop is clocked by the tree from the start, with SE on
+       ``scan_en`` and D tied, and chained after its nearest ``clk``
+       register. An ECO rewires only D and Q.
+     - sign-off of the release run (``constrained``, ``clock_tree``);
+       the scan shift simulation with the new register count;
+       ``make check-fanout-fault``; ``make spares``
+   * - DR15
+     - Shift models with ``scan_en`` held at 1 drop the figures that time
+       ``scan_en`` at its scan pins, which both mode files hold constant.
+     - serious
+     - The shipped shift models keep ``scan_en`` free. A model with it held
+       is written only for comparison.
+     - ``make check-views`` (held models compared at SS, TT and FF);
+       ``make check-views-selftest`` (a held model that lacks an arc fails)
+   * - DR16
+     - A capture check whose expected bits come from the final netlist's
+       own next state misses a fault in a logic cone, and an X behind a
+       macro read matches an X.
+     - serious
+     - Expected bits come from the synthesized netlist before scan, loaded
+       by register name; any X captured fails; the macros' read data are
+       forced to known words.
+     - ``make scan-capture``, run by ``make signoff``;
+       ``make scan-capture-fault`` (one complemented gate in a logic cone)
+   * - DR17
+     - A two-sided window of 2% or 5 ps lets an early arrival be up to 5 ps
+       later than flat timing, as large as the block's hold margin.
+     - serious
+     - The read-back is one-sided: no early figure later, and no late figure
+       earlier, than flat timing by more than 0.5 ps.
+     - ``make check-views``; ``make check-views-selftest`` (an early arc
+       2 ps later, and an early model with the late figures, both fail)
+   * - DR18
+     - Once the ECO stage stops on router markers, a run with markers writes
+       no final database, so sign-off cannot measure the miss.
+     - minor
+     - The stop is the default; ``make eco ECO_KEEP_MARKERS=1`` writes the
+       database and GDS anyway, and ``final.rpt`` then reads
+       ``router_check FAIL`` with the count.
+     - ``make check-eco-markers-fault``; run R9 (the stop on 156 markers)
