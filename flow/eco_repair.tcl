@@ -66,10 +66,121 @@ foreach net [$block getNets] {
   }
 }
 
+# A net whose far loads see a slow edge after routing is split in two, with a
+# copy of its driver for the half farther from it. A stronger driver does not
+# help there, because the wire itself slows the edge: in run R10 a BUFx8 leaf
+# of the bus clock gate gave 37 ps at its pin and 64.9 ps at a register 49 um
+# away (TT), and 92 loads of u_south/u_release took 324 ps at FF behind a
+# BUFx24. The copy keeps the path's depth, so the clock latency hardly moves.
+proc load_slew {pin} {
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value > $slew} {
+      set slew $value
+    }
+  }
+  return $slew
+}
+
+proc split_slow_nets {clock_limit_ps data_limit_ps} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net isSpecial] || $driver eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] < 5} {
+      continue
+    }
+
+    # a net that an earlier session changed has lost its wires, and its
+    # extracted figures no longer match its pins
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set limit [expr {$clock ? $clock_limit_ps : $data_limit_ps}]
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lappend loads $iterm
+      set master [[$iterm getInst] getMaster]
+      if {$clock && ![$master isSequential] && ![$master isBlock]} {
+        set worst 0.0
+        break
+      }
+      set slew [load_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+
+    # halves along the longer side of the loads' box
+    set centers {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend centers [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lsort -integer [lmap center $centers {lindex $center 1}]]
+    set ys [lsort -integer [lmap center $centers {lindex $center 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set centers [lsort -integer -index $axis $centers]
+    set half [expr {[llength $centers] / 2}]
+    set lower [lrange $centers 0 [expr {$half - 1}]]
+    set upper [lrange $centers $half end]
+    set driver_box [[$driver getInst] getBBox]
+    set driver_at [expr {$axis == 1 ? ([$driver_box xMin] + [$driver_box xMax]) / 2 : ([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set split_at [lindex [lindex $upper 0] $axis]
+    set far [expr {$driver_at < $split_at ? $upper : $lower}]
+
+    # copy of the driver beside the far half
+    set original [$driver getInst]
+    set name [string map {\\/ _} [$net getName]]_split
+    set copy [odb::dbInst_create $block [$original getMaster] [string map {\\/ _} [$original getName]]_split]
+    set copy_net [odb::dbNet_create $block $name]
+    $copy_net setSigType [$net getSigType]
+    foreach iterm [$original getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+      }
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach center $far {
+      lassign $center iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set width [[$original getMaster] getWidth]
+    $copy setLocation [expr {$sum_x / [llength $far] - $width / 2}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts [format "%s split: %.1f ps at its farthest load, %d of %d loads to %s" \
+      [$net getName] $worst [llength $far] [llength $loads] [$copy getName]]
+    incr split
+  }
+  puts "nets split: $split"
+  return $split
+}
+
 # registers that repair left far from their clock buffer
 if {$session eq "fast_func"} {
   move_far_registers 30
 }
+
+# nets whose far loads see a slow edge; the clock figure is the 60 ps limit at
+# TT taken to the session's corner with the ratio that R10's bus leaves showed
+# (FF 0.92, SS 1.20 of TT), less 5 ps
+set clock_slew_limit [dict get {fast 50 slow 68} $corner]
+split_slow_nets $clock_slew_limit 288
 
 # repair in place; the cells already placed are locked, so that only new and
 # resized cells move and the neighbours' pin access stays as the router found it
