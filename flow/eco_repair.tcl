@@ -97,6 +97,12 @@ proc split_slow_nets {clock_limit_ps data_limit_ps} {
     if {[$net getWire] eq "NULL"} {
       continue
     }
+
+    # Buffers only. Copies of two inverters in a trial on R10's database got
+    # no global route in the same session, so eco.tcl stopped on them.
+    if {![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
     set clock [expr {[$net getSigType] eq "CLOCK"}]
     set limit [expr {$clock ? $clock_limit_ps : $data_limit_ps}]
     set loads {}
@@ -140,8 +146,8 @@ proc split_slow_nets {clock_limit_ps data_limit_ps} {
 
     # copy of the driver beside the far half
     set original [$driver getInst]
-    set name [string map {\\/ _} [$net getName]]_split
-    set copy [odb::dbInst_create $block [$original getMaster] [string map {\\/ _} [$original getName]]_split]
+    set name [string map {\\/ _ \\[ _ \\] _} [$original getName]]_split
+    set copy [odb::dbInst_create $block [$original getMaster] $name]
     set copy_net [odb::dbNet_create $block $name]
     $copy_net setSigType [$net getSigType]
     foreach iterm [$original getITerms] {
