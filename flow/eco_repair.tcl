@@ -148,7 +148,7 @@ proc split_slow_nets {clock_limit_ps data_limit_ps} {
     set original [$driver getInst]
     set name [string map {\\/ _ \\[ _ \\] _} [$original getName]]_split
     set copy [odb::dbInst_create $block [$original getMaster] $name]
-    set copy_net [odb::dbNet_create $block $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
     $copy_net setSigType [$net getSigType]
     foreach iterm [$original getITerms] {
       set input [$iterm getNet]
