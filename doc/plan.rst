@@ -472,11 +472,11 @@ Trial run T2, on R7's synthesis and floorplan with the flow of 0ca1c09, ran
 through the clock tree and its hold repair. It placed 84 groups with 72
 flops, 828 cells and 104.6 um2, 0.90% of the standard-cell area after the
 tree, and 12,222 registers on the chains. The 12 flops removed sat in the
-channels of the north map banks and at both ends of the bus channel. Run R9
-placed the same groups and flops and routed them, and its ECO stage stopped
-on router markers elsewhere, so the table above is untested for the ECO
-stage's repairs. T2 measured the largest distance from a logic cell to the
-nearest spare of each kind on its clock tree database:
+channels of the north map banks and at both ends of the bus channel. The
+release run R11 placed the same groups and flops, and its ECO stage's repairs
+left them alone. ``make spares`` on R11's final database gave the largest
+distance from a logic cell to the nearest spare of each kind, the same to
+0.1 um as T2's on its clock tree database:
 
 ====== ====== ============
 kind   cells  largest um
@@ -493,9 +493,10 @@ xor2   84     27.2
 flop   72     68.7
 ====== ====== ============
 
-On the same database the spare flops' clock pins lay a median 5.5 um and at
-most 37.2 um from the buffer that drives them, 71 of them on leaf nets, with
-at most 33.3 ps of slew at TT on placement parasitics.
+On R11's final database the spare flops' clock pins lay a median 5.5 um and
+at most 34.4 um from the buffer that drives them. On T2's tree database the
+largest was 37.2 um, with 71 of them on leaf nets and at most 33.3 ps of slew
+at TT on placement parasitics.
 
 ``make spares`` writes ``build/flow/reports/spares.tsv`` from the final
 database, with every spare cell by kind, name, cell and place and each

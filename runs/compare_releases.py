@@ -53,6 +53,8 @@ FACT_ROWS = [
 
 
 def number(value):
+    if value == int(value) and abs(value) < 1000:
+        return f"{int(value)}"
     if abs(value) >= 1000:
         return f"{value:,.0f}"
     return f"{value:.2f}".rstrip("0").rstrip(".") if abs(value) < 10 else f"{value:.1f}"

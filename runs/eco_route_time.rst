@@ -152,3 +152,72 @@ Not done
 - The rerouted untouched nets of Q1 were not compared with R7's. Q8 ran in
   Q1's folder and removed Q1's ``eco.odb`` and pass reports; the figures from
   those reports above were taken before.
+
+Window routing with the wires written back
+------------------------------------------
+
+Runs X1 to X14 took up the first item above (their logs are in
+``/var/cache/vam-ecowin/runs`` under the names W1 to W14). The stage works in rounds of
+two sessions, each started from the stage's own database:
+
+1. The window session (``eco_window.tcl``) fixes the other nets as in Q5 and
+   routes the changed nets, but writes no database. It writes each routed
+   net's wire and guides by name to a text file, and the stage writes them
+   into its own database with odb's wire encoder (``eco_wires.tcl``), so no
+   other net and no stored access point is touched.
+2. The check session (``eco_check.tcl``) runs ``drt::check_drc`` on the
+   merged layout in pieces of 24 um around the routed nets' guides, since
+   one large box held 9.2 GB.
+3. A routed net in a marker with another net is routed again in the next
+   round. The other net stays a routed net in that window, with its wire
+   written again as FIXED, so that the router holds the new wire to the full
+   rules against it and cannot move it. At most four rounds run, and the
+   stage still stops on any marker left.
+
+Every run's first round left corner spacing markers between new and copied
+wires, on R7's inputs exactly Q5's 12 sign-off items, and the second round
+cleared them. The runs used copies of R9's or R7's ECO inputs, 4 threads and
+a memory limit of 10 GB, and called the trial ``eco.tcl`` directly, not
+through make. Their scripts, as run for X14, are kept in ``runs/eco_window``
+(``eco.tcl``, ``eco_window.tcl``, ``eco_wires.tcl``, ``eco_check.tcl`` and a
+``router_markers.tcl`` that also returns each marker's sources). The flow
+does not use them.
+
+=============================== ================ ============ ================ ============
+figure                          N1 (R9, whole    X11 (R9)     R7 (whole die)   X10 (R7)
+                                die)
+=============================== ================ ============ ================ ============
+nets to route                   15               15           36               36
+threads                         8                4            8                4
+stage's routing, wall time      25 min 36 s      5 min 51 s   30 min           7 min 49 s
+largest process                 29.7 GB          5.3 GB       29.0 GB          5.9 GB
+rounds, markers at the end      1, 0             2, 0         1, 0             2, 0
+nets with new wires (untouched) 50 (35)          15 (0)       90 (54)          36 (0)
+signal pins without a stored    5,967            5,981        5,967            5,999
+access point (input 5,981 on
+R9, 5,999 on R7)
+sign-off's routing check        not run          5 of 5       passed (S8)      5 of 5
+=============================== ================ ============ ================ ============
+
+``signoff run signoff/vam.toml --only routing`` passed on the final
+databases of both window runs (X10 in 734 s; X11 in 1,012 s at 9.8 GB,
+outside the memory limit, since within it the rule part was killed twice)::
+
+    PASS  routing      5 of 5 items passed, 1012 s
+
+The other runs (X1 to X9, X12 to X14) found the steps above: X6's keep-out
+obstructions shorted a pin, a marker's other net kept as an ordinary routed
+net was moved by the router (X7, X8) or left open at two ports (X9), and
+``detailed_route -no_pin_access`` aborted in a window (X12), since the new
+cells' pins have no stored access point. On the whole die that option skips
+only the pin access step, 3 min 30 s of N1's 25 min 36 s. X13 and X14 equal
+X11 wire for wire.
+
+The time is still not in proportion to the nets alone: each window session
+spends about 40 s reading and writing, and each check session 45 to 70 s,
+so two rounds cost about 4 minutes before any routing. The new cells' pins
+keep no stored access point, as in the input, and a marker between a routed
+net and a cell pin, an obstruction or a supply names no other net to hold
+fixed, which none of the runs met. Neither window run went through a whole
+sign-off, and the window stage was not run through make. Release 1.1's run
+R11 routed its ECO with the whole-die session.

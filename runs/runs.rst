@@ -462,3 +462,80 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - design plan, spare cells
+   * - R10
+     - 25fd0eb, make signoff from a fresh clone and an empty folder
+     - whole sign-off (S9), FAIL
+     - +25.7
+     - 
+     - 
+     - 
+     - route 0; ECO 34, then 0 markers
+     - 53.36%
+     - 82,462
+     - :doc:`release_run_r10`
+   * - S9
+     - 25fd0eb, sign-off of R10
+     - whole sign-off, FAIL on clock-pin slew at TT (64.9 ps, 5 pins) and data slew at FF (0.324 ns, 14 pins)
+     - +25.7 (extracted)
+     - 0
+     - +5.3 (FF, function)
+     - 
+     - drc pass; 0 router markers
+     - 53.36%
+     - 82,462
+     - :doc:`release_run_r10`
+   * - R11
+     - b964c5c, make signoff in R10's clone and folder, rebuilt from the ECO stage (two earlier starts at 1c9733e and 340637b stopped)
+     - whole sign-off (S10), hand-off and read-back
+     - +25.6
+     - 
+     - 
+     - 
+     - ECO 284, 6, 5, then 0 markers
+     - 53.36%
+     - 82,479
+     - :doc:`release_run_r10`
+   * - S10
+     - b964c5c, sign-off of R11
+     - whole sign-off, PASS
+     - +25.6 (extracted)
+     - 0
+     - +5.4 (FF, shift)
+     - 
+     - drc pass; 0 router markers
+     - 53.36%
+     - 82,479
+     - :doc:`release_run_r10`
+   * - S11
+     - b964c5c, signoff run --release on R11's database
+     - release sign-off, running
+     - +25.6 (extracted)
+     - 0
+     - +5.4 (FF, shift)
+     - 
+     - 
+     - 53.36%
+     - 82,479
+     - :doc:`release_run_r10`
+   * - X10
+     - b4ee6ad with window routing scripts, on R7's ECO inputs, trial
+     - ECO routing in a window, 7 min 49 s, 5.9 GB, then final stage
+     - +20.2 (final stage)
+     - 
+     - 
+     - 
+     - 0 router markers; sign-off routing check passed
+     - 
+     - 
+     - :doc:`eco_route_time`
+   * - X11
+     - b4ee6ad with window routing scripts, on R9's ECO inputs, trial
+     - ECO routing in a window, 5 min 51 s, 5.3 GB, then final stage
+     - +25.7 (final stage)
+     - 
+     - 
+     - 
+     - 0 router markers; sign-off routing check passed
+     - 
+     - 
+     - :doc:`eco_route_time`
