@@ -531,23 +531,23 @@ hand-off model, which must not be optimistic against it by more than 0.5 ps,
 and every figure of the hand-off model must be in it, apart from those of
 ``scan_en`` itself.
 
-On R6's database (run R6, after S6, with the hand-off remade to add the shift
-models) ``make check-views`` passed with no failure. The LEF pins matched the
-DEF. The 3,404 port figures of each function model and the 3,412 of each shift
-model lay within 0.001 ps of the flat timing at SS, TT and FF. The top-level
-runs compared 360 paths, 60 for each model. At the inputs the slack lay within
-0.002 ps of the flat figure's, and at the outputs within 1.7 ps (worst
--1.63 ps at ``bus_out_data[29]`` at SS), which is the load of the top's
-register. The hand-off SDC gave the same worst setup and hold slack as the
-mode's own in both modes at every corner. The function models are the same
-files as those of the release hand-off. On 4 threads ``make handoff`` took
-11 minutes and ``make check-views`` 25 minutes.
+On release 1.1's database (run R11, 8 threads) ``make handoff`` and
+``make check-views`` passed with no failure. The LEF's 1,156 signal pins
+matched the DEF. The 3,404 port figures of each function model and the 3,412
+of each shift model, late and early, lay within 0.001 ps of the flat timing
+on either side at SS, TT and FF. The top-level runs compared 576 paths, and
+the top's register load added 0.7 to 1.7 ps at the outputs. With it, no path
+was optimistic by more than 0.03 ps. The shift models with ``scan_en`` held
+at 1 had 3,404 figures at each corner, each within 0.001 ps of the hand-off
+model's apart from two hold figures at FF that lay 0.011 ps below it, so
+the hand-off model is the more pessimistic there. The hand-off SDC gave the
+same worst setup and hold slack as the mode's own in both modes at every
+corner.
 
-On R7's final database (run V2, with the early models) ``make handoff`` and
-``make check-views`` passed with no failure. The 3,404 port figures of each
-function model and the 3,412 of each shift model, late and early, lay within
-0.001 ps of the flat timing on either side at SS, TT and FF. The early
-clock-to-output figures lie before the late ones as follows:
+The early models were first read back on release 1.0's database (run V2),
+where ``make handoff`` and ``make check-views`` passed in the same way. The
+spread between the early and the late clock-to-output figures was measured
+on that database only:
 
 ====== ======= ======== ======== ======== ===============
 corner outputs min (ps) median   max      largest at

@@ -109,7 +109,7 @@ copy's own name and the final netlist then declared one name twice::
     vam.v:262938: error: 'clkbuf_leaf_7_u_bus_data_clk_split' has already been declared in this scope.
 
 At b964c5c the copy's net is named ``COPY_net``. The third start ran from
-23:18 on:
+23:18 to 01:37 (2 h 18 min, 29.9 GB peak):
 
 ========================= ========== ============================================
 stage                     ended      figures
@@ -125,7 +125,7 @@ scan shift                00:13      8 chains, 12,222 registers, passed
 scan capture              00:27      four patterns, 12,222 bits each, 0 wrong,
                                      0 unknown, passed
 sign-off S10              00:47      SIGNOFF PASS, 29 passed, 19 min 37 s
-hand-off and read-back    running
+hand-off and read-back    01:37      every check passed (details below)
 ========================= ========== ============================================
 
 S10 passed every item that S9 failed::
@@ -155,3 +155,30 @@ The scan capture simulation loaded each of four random patterns into the
 12,222 registers, compared the 12,150 captured logic bits with the
 synthesized netlist and the 72 spare flops' with their tied D (832 s for the
 four simulations).
+
+S11 ran ``signoff run signoff/vam.toml --release -j 4 --out
+/var/cache/s11_release`` on R11's database beside the hand-off, in 39 min
+45 s at 9.9 GB::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS vam: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Hand-off and read-back
+----------------------
+
+``make handoff`` and ``make check-views`` ran at the end of R11 (8 threads)
+and passed with no failure::
+
+    PASS: 0 failures, 0 notes; checked lef, liberty func_fast late and early, ...
+
+The LEF's 1,156 signal pins matched the DEF. Every port figure of the late
+and the early models, 3,404 in function mode and 3,412 in shift mode at SS,
+TT and FF, lay within 0.001 ps of the flat timing. The top-level runs
+compared 576 paths, and the top's register load added 0.7 to 1.7 ps at the
+outputs. With it, no path was optimistic by more than 0.03 ps. The shift
+models with ``scan_en`` held at 1 gave 3,404 figures at each corner. At SS
+and TT each lay within 0.001 ps of the shipped model's, and at FF two hold
+figures lay 0.011 ps below it (``rel_new[1]``, the shipped model the more
+pessimistic). The hand-off SDC gave the worst setup and hold slack of the
+mode's own SDC in both modes at every corner, within 0.001 ps. The
+read-back's sessions took 1,923 s.

@@ -508,7 +508,7 @@ session (see :doc:`clock_tree` for the fast corner).
      - :doc:`release_run_r10`
    * - S11
      - b964c5c, signoff run --release on R11's database
-     - release sign-off, running
+     - release sign-off, PASS (30 passed, 40 min at 4 jobs)
      - +25.6 (extracted)
      - 0
      - +5.4 (FF, shift)

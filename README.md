@@ -18,8 +18,8 @@ unit's cells in a color of its own. Fill and decap cells are left out.
 
 ## Release 1.1
 
-**Status: signed off.** Release 1.1 is the commit that adds this section. It
-adds spare cells, early and late timing models, a scan capture simulation,
+**Status: signed off.** Release 1.1 is the commit that adds
+`runs/release_1_1.rst`, and its flow is that of b964c5c. It adds spare cells, early and late timing models, a scan capture simulation,
 the ECO stage's stop on router markers, clock gate views that let the flow
 time the bus registers in shift mode, fixes to the tree stage and the hold
 sessions, and a split of slow nets in the ECO stage. The RTL stays frozen at
@@ -33,16 +33,24 @@ folder, built the design to GDS in 1 h 47 min, and both scan simulations
 passed, but its sign-off S9 failed on two items: five clock pins of the bus
 registers at 64.9 ps at TT (limit 60 ps) and 14 data pins at 0.324 ns at FF
 (limit 0.32 ns), each at the far end of one long routed net. The ECO stage
-now splits such nets (340637b). R11 ran the same command in the same clone
-and folder at 340637b, so make rebuilt the design from the ECO stage on,
+now splits such nets (340637b, b964c5c). R11 ran the same command in the
+same clone and folder at b964c5c, so make rebuilt the design from the ECO stage on,
 since every earlier stage's inputs were unchanged; R10's databases up to the
 ECO stage equal R9's byte for byte. R11's sign-off S10 ended with SIGNOFF PASS
 vam: 29 passed, with frozen, antenna, levels, faults and record not
 applicable and the outline goal included, and the release run S11
-(`signoff run signoff/vam.toml --release` on the same database) was still running when this was written. The
+(`signoff run signoff/vam.toml --release -j 4` on the same database, 40 min)
+ended with SIGNOFF PASS vam: 30 passed, with frozen, antenna, levels and
+faults not applicable. The
 scan shift simulation (8 chains, 12,222 registers) and the scan capture
 simulation (four patterns, 0 wrong and 0 unknown bits) passed on the final
-netlist. The hand-off read-back was still running when this was written. Because the database comes from two runs in one folder,
+netlist. `make handoff` and `make check-views` passed with no failure: the
+LEF pins matched the DEF, every port figure of the late and early models
+(3,404 in function, 3,412 in shift) lay within 0.001 ps of the flat timing
+at SS, TT and FF, and the 576 top-level paths, the models with `scan_en`
+held and the hand-off SDC agreed with the flat figures. R11 took 2 h 18 min
+from its start to the end of the read-back. Because the database comes from
+two runs in one folder,
 the single run from an empty folder at the release commit is still open
 (see Open).
 
@@ -58,7 +66,9 @@ the single run from an empty folder at the release commit is still open
 | scan capture simulation against the synthesized netlist | the chains capture, not only shift | design plan, scan capture |
 
 `runs/release_1_1.rst` sets R11's figures beside release 1.0's, with a cause
-for each change over 2%.
+for each change over 2%. Closed in this release are the rows of the table
+above, each shown by the check or run that it names. What stays open is
+listed under Open below, first the single run from an empty folder.
 
 ## Release 1.0
 
@@ -223,9 +233,11 @@ table, the project's scan shift and scan capture simulations, the command on
 the final database, the hand-off views and their read-back, on 8 threads and
 with 30 GB of memory in detailed routing. Release 1.0's run R7 took 2 h 51 min
 from an empty folder to the end of the read-back, and the same commit took
-5 h 50 min on another build machine. Release 1.1's run R9 reached the ECO
-stage in 1 h 24 min, and its ECO routing took 1 h 30 min in three attempts
-before it stopped, so a run is planned to end within a session's six hours:
+5 h 50 min on another build machine. Release 1.1 took 3 h 36 min in two
+parts: R10 reached its routed database in 1 h 17 min from an empty folder,
+and R11 took 2 h 18 min from the ECO stage to the end of the read-back,
+while a CI run and the release sign-off shared the machine. A run is planned
+to end within a session's six hours:
 
     make signoff
 
