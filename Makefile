@@ -168,12 +168,15 @@ check-eco-markers-fault: flow/router_markers.tcl tests/cases/eco_markers.tcl tes
 	VAM_ECO_KEEP_MARKERS=1 openroad -no_init -no_splash -exit tests/cases/eco_markers.tcl > $(FLOW_DIR)/eco_markers_kept.log 2>&1
 	grep -q "^router markers: 3, kept" $(FLOW_DIR)/eco_markers_kept.log
 
-# the whole sign-off: the design rebuilt to GDS, the project's own checks on the
-# final layout, the command itself, which reads build/flow, then the hand-off
-# views and their read-back
+# the whole sign-off: the design rebuilt to GDS, the project's own checks of the
+# RTL and the final layout, the command itself, which reads build/flow, then the
+# hand-off views and their read-back
 .PHONY: signoff
 signoff: $(FLOW_DIR)/final.gds
 	test "$(abspath $(FLOW_DIR))" = "$(abspath build/flow)"
+	$(MAKE) --no-print-directory fourstate
+	tests/bank/run.sh
+	$(MAKE) --no-print-directory vt-share VT_SHARE_DESIGN=$(abspath $(FLOW_DIR))/final.odb
 	$(MAKE) --no-print-directory spares THREADS=$(THREADS)
 	VAM_SCAN_DB=$(abspath $(FLOW_DIR))/final.odb VAM_SCAN_BUILD=$(abspath build/scan_shift_final) tests/scan_shift/run.sh
 	VAM_SCAN_DB=$(abspath $(FLOW_DIR))/final.odb VAM_CAPTURE_BUILD=$(abspath build/scan_capture_final) tests/scan_capture/run.sh

@@ -48,6 +48,8 @@ module vam_regs_axi (
   logic        read_take;
   logic        write_done;
   logic        read_done;
+  logic        write_response;
+  logic        read_response;
 
   // each channel takes one transfer and reopens when its response has gone
   assign axi_awready = ~write_address_held & ~axi_ready_hold;
@@ -57,6 +59,10 @@ module vam_regs_axi (
   assign write_take = axi_awvalid & axi_awready;
   assign data_take = axi_wvalid & axi_wready;
   assign read_take = axi_arvalid & axi_arready;
+  // the response valids are low, and no response transfers, from the edge that first samples
+  // axi_rst_n low, as the readys are
+  assign axi_bvalid = write_response & ~axi_ready_hold;
+  assign axi_rvalid = read_response & ~axi_ready_hold;
   assign write_done = axi_bvalid & axi_bready;
   assign read_done = axi_rvalid & axi_rready;
 
@@ -117,11 +123,11 @@ module vam_regs_axi (
   // responses
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      axi_bvalid <= 1'b0;
-      axi_rvalid <= 1'b0;
+      write_response <= 1'b0;
+      read_response <= 1'b0;
     end else begin
-      axi_bvalid <= (axi_bvalid & ~axi_bready) | (answered & request_write);
-      axi_rvalid <= (axi_rvalid & ~axi_rready) | (answered & ~request_write);
+      write_response <= (write_response & ~write_done) | (answered & request_write);
+      read_response <= (read_response & ~read_done) | (answered & ~request_write);
     end
   end
 

@@ -64,6 +64,8 @@ module vam_south
   localparam int MISS_DEPTH = 4;
   localparam int WB_DEPTH = 4;
   localparam int BANK_BITS = $clog2(BANKS);
+  // the most releases that may be outstanding, the largest count that PENDING holds
+  localparam logic [16:0] RELEASE_LIMIT = 17'h0_FFFF;
 
   typedef struct packed {
     logic [7:0]  set;
@@ -119,6 +121,8 @@ module vam_south
   logic                           release_busy;
   logic                           miss_taken;
   logic                           release_taken;
+  logic [16:0]                    releases_claimed;
+  logic                           miss_stop;
 
   // intake registers, one per bank
   for (genvar b = 0; b < BANKS; b++) begin : intake
@@ -202,6 +206,7 @@ module vam_south
     .push_hash        (miss_push_hash),
     .push_data        (miss_push_data),
     .full             (miss_full),
+    .stop             (miss_stop),
     .other_valid      (wb_entry_valid),
     .other_hash       (wb_entry_hash),
     .other_out_valid  (wb_valid),
@@ -239,6 +244,7 @@ module vam_south
     .push_hash        (wb_push_hash),
     .push_data        (chosen.wb_loc),
     .full             (wb_full),
+    .stop             (1'b0),
     .other_valid      (miss_entry_valid),
     .other_hash       (miss_entry_hash),
     .other_out_valid  (miss_valid),
@@ -294,6 +300,11 @@ module vam_south
       releases_outstanding <= releases_outstanding + 16'(miss_taken) - 16'(release_taken);
     end
   end
+
+  // releases outstanding, plus the request in the output register and the one transferred at the
+  // last edge; the miss port offers no new request once they reach the limit, so the count never wraps
+  assign releases_claimed = 17'(releases_outstanding) + 17'(miss_taken) + 17'(miss_valid);
+  assign miss_stop = releases_claimed >= RELEASE_LIMIT;
 
   // status
   always_comb begin

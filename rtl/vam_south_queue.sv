@@ -14,6 +14,9 @@ module vam_south_queue
   input  logic [WIDTH-1:0]                     push_data,
   output logic                                 full,
 
+  // no new request enters the output register while set
+  input  logic                                 stop,
+
   // the other port's queue
   input  logic [OTHER_DEPTH-1:0]               other_valid,
   input  logic [OTHER_DEPTH-1:0][31:0]         other_hash,
@@ -76,7 +79,7 @@ module vam_south_queue
   assign full = &entry_valid;
   assign head_ready = entry_valid[read_pointer] && !(|entry_wait[read_pointer]);
   assign transfer = out_valid && out_ready;
-  assign move = head_ready && (!out_valid || out_ready);
+  assign move = head_ready && !stop && (!out_valid || out_ready);
   assign move_index = read_pointer;
 
   // entries

@@ -33,10 +33,11 @@ north-paths:
 	NETLIST=$(CHECKS_NETLIST) TOP=vam MACRO_LIBERTY="$(CHECKS_MACRO_LIBERTY)" \
 		$(CHECKS_STA) tests/north_paths/north_paths.tcl
 
-# SLVT share of the placed design, or of the synthesized design before placement
+# SLVT share of the placed design, or of the synthesized design before placement;
+# make signoff gives the final database
+VT_SHARE_DESIGN ?= $(firstword $(wildcard $(CHECKS_FLOW_DIR)/place.odb $(CHECKS_RESULTS)/1_synth.odb) $(CHECKS_NETLIST))
 vt-share:
-	DESIGN=$(firstword $(wildcard $(CHECKS_FLOW_DIR)/place.odb $(CHECKS_RESULTS)/1_synth.odb) $(CHECKS_NETLIST)) TOP=vam \
-		MACRO_LEF="$(CHECKS_MACRO_LEF)" $(CHECKS_OPENROAD) tests/vt_share/vt_share.tcl
+	DESIGN=$(VT_SHARE_DESIGN) TOP=vam MACRO_LEF="$(CHECKS_MACRO_LEF)" $(CHECKS_OPENROAD) tests/vt_share/vt_share.tcl
 
 # each check passes its clean case and fails its faulty one, naming the fault
 CHECKS_SELFTEST = $(CHECKS_DIR)/selftest
