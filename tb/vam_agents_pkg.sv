@@ -345,6 +345,7 @@ package vam_agents_pkg;
     int delay_max;
     bit hold;
     bit reverse;
+    int window;
     int arrivals;
 
     bit rls_valid;
@@ -358,6 +359,7 @@ package vam_agents_pkg;
       delay_max = 8;
       hold = 0;
       reverse = 0;
+      window = 0;
       arrivals = 0;
       rls_valid = 0;
     endfunction
@@ -407,11 +409,18 @@ package vam_agents_pkg;
       return 0;
     endfunction
 
+    // with a window, only the oldest answers are candidates, which keeps a backlog of many thousands
+    // draining at one release a cycle without a search of the whole backlog each cycle
     function void drive();
       int chosen;
       int candidates[$];
+      int searched;
       if (rls_valid || hold || waiting.size() == 0) begin
         return;
+      end
+      searched = waiting.size();
+      if (window > 0 && window < searched) begin
+        searched = window;
       end
       if (reverse) begin
         chosen = 0;
@@ -421,7 +430,7 @@ package vam_agents_pkg;
           end
         end
       end else begin
-        foreach (waiting[i]) begin
+        for (int i = 0; i < searched; i++) begin
           if (waiting[i].due <= cycle) begin
             candidates.push_back(i);
           end

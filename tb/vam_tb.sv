@@ -34,6 +34,7 @@ module vam_tb;
 
   localparam int CORE_RESET_CYCLES = 48;
   localparam int AXI_RESET_CYCLES = 4;
+  localparam int RELEASE_LIMIT = 65535;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // ports
@@ -243,6 +244,10 @@ module vam_tb;
   bit axi_snapshot_valid;
   bit [2:0] axi_ready_snapshot;
 
+  // axi responses through a reset
+  bit axi_response_ready_in_reset;
+  bit [1:0] axi_responses_at_reset;
+
   // stability of block outputs
   bit cpl_hold;
   bit [35:0] cpl_held;
@@ -380,6 +385,8 @@ module vam_tb;
     core_ready_snapshot = 0;
     axi_snapshot_valid = 0;
     axi_ready_snapshot = 0;
+    axi_response_ready_in_reset = 0;
+    axi_responses_at_reset = 0;
     cpl_hold = 0;
     cpl_held = 0;
     vic_hold = 0;
@@ -648,6 +655,10 @@ module vam_tb;
       axi_arvalid = axi.arvalid;
       axi_araddr = axi.araddr;
       axi_rready = axi.rready;
+      if (axi_response_ready_in_reset && axi_low_previous) begin
+        axi_bready = 1;
+        axi_rready = 1;
+      end
     end
   endfunction
 
@@ -902,6 +913,10 @@ module vam_tb;
     end
 
     if (reset_seen && miss_valid && miss_ready) begin
+      if (paging.outstanding() - int'(paging.rls_valid && rls_ready) >= RELEASE_LIMIT) begin
+        fail($sformatf("miss request kind %0d lba %h transferred with %0d releases outstanding, the most that PENDING holds",
+                       miss_kind, miss_lba, RELEASE_LIMIT));
+      end
       index = find_south(miss_lba);
       if (index < 0) begin
         fail($sformatf("miss request kind %0d lba %h tag %h expected by no update", miss_kind, miss_lba, miss_tag));
@@ -1032,6 +1047,10 @@ module vam_tb;
 
     b_transfer = axi_bvalid && axi_bready;
     r_transfer = axi_rvalid && axi_rready;
+    if (reset_seen && axi_guard && (b_transfer || r_transfer)) begin
+      fail($sformatf("axi response transferred in an axi reset: bvalid/bready %b%b rvalid/rready %b%b", axi_bvalid,
+                     axi_bready, axi_rvalid, axi_rready));
+    end
     if (trace) begin
       $display("axi %0d: aw %b%b %h w %b%b %h b %b%b %0d ar %b%b %h r %b%b %0d %h rst %b", cycle, axi_awvalid, axi_awready,
                axi_awaddr, axi_wvalid, axi_wready, axi_wdata, axi_bvalid, axi_bready, axi_bresp, axi_arvalid, axi_arready,
@@ -1154,9 +1173,17 @@ module vam_tb;
     sample_bus();
     sample_sensor();
 
+    if (reset_seen && axi_low_previous && (axi_bvalid || axi_rvalid)) begin
+      fail($sformatf("axi response valid high after an axi_clk edge that sampled axi_rst_n low: bvalid %b rvalid %b",
+                     axi_bvalid, axi_rvalid));
+    end
+
     if (axi_edge) begin
       axi_low = !axi_rst_n;
       axi_guard = axi_low_previous;
+      if (axi_low && !axi_low_previous) begin
+        axi_responses_at_reset = {axi_bvalid, axi_rvalid};
+      end
       sample_axi(axi_guard);
       if (axi_low_previous && !axi_low) begin
         if (axi_bvalid || axi_rvalid) begin
@@ -2779,6 +2806,68 @@ module vam_tb;
     end
   endtask
 
+  // an axi reset that begins while responses wait with their readys low. The readys rise from the second edge
+  // of the reset on, so a response left valid into the reset would transfer.
+  task automatic axi_reset_under_responses(bit write_waits, bit read_waits, bit [11:0] write_address,
+                                           bit [31:0] write_data, bit [11:0] read_address);
+    axi_operation write_access;
+    axi_operation read_access;
+    longint started;
+    bit [1:0] expected;
+
+    axi.response_pattern.set_never();
+    if (write_waits) begin
+      write_access = new(1, write_address, write_data, 4'hF);
+      axi.submit(write_access);
+    end
+    if (read_waits) begin
+      read_access = new(0, read_address, 0, 0);
+      axi.submit(read_access);
+    end
+    expected = {write_waits, read_waits};
+    started = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - started > 200) begin
+        fail($sformatf("bench: responses bvalid/rvalid %b%b after 200 cycles, expected %b waiting", axi_bvalid, axi_rvalid,
+                       expected));
+      end
+    end while (({axi_bvalid, axi_rvalid} & expected) != expected);
+    if ((write_waits && axi_bresp != OKAY) || (read_waits && axi_rresp != OKAY)) begin
+      fail($sformatf("responses waiting before an axi reset: bresp %0d rresp %0d", axi_bresp, axi_rresp));
+    end
+
+    axi_response_ready_in_reset = 1;
+    axi_reset(AXI_RESET_CYCLES);
+    axi_response_ready_in_reset = 0;
+    axi.response_pattern.set_random(70);
+    if ((axi_responses_at_reset & expected) != expected) begin
+      fail($sformatf("bench: responses bvalid/rvalid %b when the axi reset began, expected %b", axi_responses_at_reset,
+                     expected));
+    end
+    if (write_waits) begin
+      if (!write_access.lost) begin
+        fail("a write whose response waited into an axi reset was not lost");
+      end
+    end
+    if (read_waits) begin
+      if (!read_access.lost) begin
+        fail("a read whose response waited into an axi reset was not lost");
+      end
+    end
+
+    // write kept, next accesses complete
+    if (write_waits) begin
+      expect_register(write_address, write_data, write_address == REG_CTRL ? 32'h7 : 32'hFFF,
+                      "register written before an axi reset");
+    end
+    if (read_waits) begin
+      expect_register(REG_ID, ID_VALUE, '1, "ID after an axi reset");
+    end
+    write_register(REG_COUNT_SEG, 32'h3C5);
+    expect_register(REG_COUNT_SEG, 32'h3C5, 32'hFFF, "COUNT_SEG after an axi reset");
+  endtask
+
   task automatic test_regs();
     bit [31:0] value;
     bit [31:0] lba_y;
@@ -2853,6 +2942,13 @@ module vam_tb;
     expect_response(1, REG_COUNT_SEG, 32'h7, 4'b1110, SLVERR, "partial strobe");
     expect_register(REG_CTRL, 0, 32'h7, "CTRL after refused writes");
     expect_register(REG_COUNT_SEG, 32'h123, 32'hFFF, "COUNT_SEG after a refused write");
+
+    // axi reset with responses waiting
+    axi_reset_under_responses(1, 1, REG_COUNT_SEG, 32'h2A5, REG_CTRL);
+    axi_reset_under_responses(1, 0, REG_CTRL, 32'h4, REG_ID);
+    set_ctrl(32'h0);
+    axi_reset_under_responses(0, 1, REG_CTRL, 0, REG_COUNT_SEG);
+    write_register(REG_COUNT_SEG, 32'h123);
 
     // traffic, then exact counters and allocation registers
     supply.offer.set_always();
@@ -3239,6 +3335,105 @@ module vam_tb;
     end
   endtask
 
+  // one host write a cycle to random lbas with every release held, until the releases outstanding reach the most
+  // that PENDING holds; the miss port then waits for a release while writes are still offered
+  task automatic release_limit();
+    longint lookups_before;
+    longint lookups;
+    longint progress_at;
+    longint drain_started;
+    int high;
+    int low;
+    bit [31:0] value;
+    bit [31:0] status;
+
+    wait_quiet(1000);
+    set_all_ready();
+    paging.hold = 1;
+    host_mode = HOST_UNIFORM;
+    lookups_before = misses_seen;
+    lookups = 0;
+    progress_at = cycle;
+    while (lookups < RELEASE_LIMIT) begin
+      @(posedge clk);
+      if (misses_seen - lookups_before != lookups) begin
+        lookups = misses_seen - lookups_before;
+        progress_at = cycle;
+      end
+      if (cycle - progress_at > 1000) begin
+        fail($sformatf("miss port stopped after %0d lookups with every release held, expected %0d", lookups,
+                       RELEASE_LIMIT));
+      end
+    end
+
+    // full count, miss port waiting
+    read_register(REG_PENDING, value);
+    if (value[15:0] != 16'(RELEASE_LIMIT)) begin
+      fail($sformatf("PENDING %h after %0d lookups with every release held", value, RELEASE_LIMIT));
+    end
+    read_status(status);
+    if (!status[STATUS_OUTSTANDING]) begin
+      fail($sformatf("STATUS %h shows no release outstanding after %0d lookups", status, RELEASE_LIMIT));
+    end
+    repeat (400) begin
+      @(negedge clk);
+      if (miss_valid) begin
+        fail($sformatf("miss request kind %0d lba %h offered with %0d releases outstanding and none given", miss_kind,
+                       miss_lba, RELEASE_LIMIT));
+      end
+    end
+    if (!host_valid) begin
+      fail("bench: no host write offered while the miss port waits");
+    end
+    read_register(REG_PENDING, value);
+    read_status(status);
+    if (value[15:0] != 16'(RELEASE_LIMIT) || !status[STATUS_OUTSTANDING]) begin
+      fail($sformatf("PENDING %h STATUS %h with the miss port waiting for a release", value, status));
+    end
+
+    // every release, each drawn from the 16 oldest; the last lookups go out behind the first releases
+    host_mode = HOST_OFF;
+    paging.window = 16;
+    paging.hold = 0;
+    drain_started = cycle;
+    while (host.pending() > 0 || reference.south_requests.size() > 0) begin
+      @(posedge clk);
+      if (cycle - drain_started > 2000) begin
+        fail($sformatf("%0d host writes and %0d south requests still wait %0d cycles after the first release",
+                       host.pending(), reference.south_requests.size(), cycle - drain_started));
+      end
+    end
+
+    // PENDING follows the releases down, and OUTSTANDING holds to the last one
+    while (paging.outstanding() > 0) begin
+      high = paging.outstanding();
+      read_register(REG_PENDING, value);
+      low = paging.outstanding();
+      if (int'(value[15:0]) > high || int'(value[15:0]) < low) begin
+        fail($sformatf("PENDING %h while the releases outstanding fell from %0d to %0d", value, high, low));
+      end
+      read_status(status);
+      low = paging.outstanding();
+      if (low > 0 && !status[STATUS_OUTSTANDING]) begin
+        fail($sformatf("STATUS %h shows no release outstanding with %0d outstanding", status, low));
+      end
+      if (cycle - drain_started > 2 * RELEASE_LIMIT) begin
+        fail($sformatf("%0d releases still outstanding %0d cycles after the first", low, cycle - drain_started));
+      end
+      if (low > 600) begin
+        wait_cycles(low - 512 > 4096 ? 4096 : low - 512);
+      end
+    end
+    wait_cycles(8);
+    read_status(status);
+    if (status[STATUS_OUTSTANDING]) begin
+      fail($sformatf("STATUS %h shows a release outstanding after the last release", status));
+    end
+    expect_register(REG_PENDING, 0, '1, "PENDING after the last release");
+    paging.window = 0;
+    wait_quiet(1000);
+  endtask
+
   // the lbas of the first three cases are mapped in segment 0 before the reset, so their lookups decrement the
   // segment whose number the count store's empty merge entries carry
   task automatic test_south();
@@ -3281,6 +3476,7 @@ module vam_tb;
     relocate_behind_writeback(relocation_group, 0, 99, lba_for(0, 99, 22'(3100)), lba_for(0, 99, 22'(3101)));
 
     south_logging = 0;
+    release_limit();
     final_check(20000);
   endtask
 
