@@ -175,8 +175,9 @@ Protocol models
      - fix
      - covered by
    * - M1
-     - A flush writeback waits on the south port while the LBA is written
-       again, so the map-paging block receives a location already replaced.
+     - The writeback of an evicted way waits on the south port while the LBA
+       is written again, so the map-paging block receives a location already
+       replaced.
      - minor
      - The interface lets the map-paging block accept it. DRAM is compared
        only after a flush at quiescence.

@@ -246,8 +246,9 @@ port            clock       resets                           minimum length
 
 The ``rst_n`` length covers the port register and the reset tree, the first
 cycle, in which the divider is cleared, and two ``sns_clk`` periods for the
-sensor registers. Every ready output falls at the first edge after a reset is
-sampled low and rises only when the logic behind it has left reset. The bus
+sensor registers. What the readys, the valid outputs and the AXI4-Lite
+responses do in a reset, and what becomes of the transfers in flight, is
+specified in the interface document (Yotei-VAM interface, Resets). The bus
 stage and the AXI4-Lite transfer logic are not reset by ``rst_n``.
 
 A core reset discards the map cache, the counts, the open and buffered

@@ -61,8 +61,9 @@ room for the requests already in the hash and dispatch stages plus one.
 At acceptance the write is given the location ``{open segment, next page}``.
 Pages of the open segment are given in order from 0. The open segment's
 count is incremented by one. The write that is given page 16,383 sets the
-segment's closed flag, and the next write takes page 0 of the oldest buffered
-segment.
+segment's closed flag. The edge that accepts it also opens the oldest buffered
+segment at page 0, and when none is buffered, no segment is open until one is
+supplied.
 
 Relocation
 ~~~~~~~~~~
@@ -93,8 +94,9 @@ The relocation commits only if the map still holds ``rel_old`` for the LBA.
 It then maps the LBA to ``rel_new`` and decrements the segment of
 ``rel_old``, and completes with kind relocated. Otherwise it is dropped, the
 segment of ``rel_new`` is decremented again, and it completes with kind
-dropped. When the map bank holds the LBA, the bank decides. When it does
-not, nothing is installed, a relocate request goes south, and the release
+dropped. When the map bank holds the LBA, the bank decides, and a commit
+rewrites the way with ``rel_new`` and marks it dirty. When it does not,
+nothing is installed, a relocate request goes south, and the release
 decides.
 
 Segment supply
@@ -133,13 +135,18 @@ Every accepted host write and relocation gets exactly one completion. Host
 completions leave in acceptance order. A host completion is offered two
 edges after acceptance, so with ``cpl_ready`` high and no relocation
 completion waiting it transfers at most 4 cycles after acceptance
-(measured from the acceptance edge to the completion edge). Relocation
-completions leave in the order in which they are decided, and those decided
-in one cycle by different banks or by a release leave in a round-robin
-order. When a host and a relocation completion are both waiting, the block
-alternates between the two kinds. Without contention, a relocation decided in
-the map bank transfers 7 cycles after acceptance, and one decided by the
-map-paging block 3 cycles after its release.
+(measured from the acceptance edge to the completion edge). A relocation is
+decided at the edge at which its map bank or its release hands its decrement
+to the count store. Each bank, like the release path, holds one decrement at
+a time and decides no further relocation until the count store has taken it,
+so a busy count store delays the decision and the completion. Decided
+relocation completions are queued one per cycle in a round-robin order over
+the four banks and the releases and leave in that order, so a completion can
+leave after one that was decided later. When a host and a relocation
+completion are both waiting, the block alternates between the two kinds.
+Without contention, a relocation decided in the map bank transfers 7 cycles
+after acceptance, and one decided by the map-paging block 3 cycles after its
+release.
 
 Victim
 ~~~~~~
@@ -153,9 +160,18 @@ vic_seg    out   the closed segment with the least count
 vic_count  out   its count when it was scanned
 ========== ===== ===============================================
 
-The victim picker scans every count word in idle read slots of the count
-banks. After a full scan it offers the closed segment of least count, the
-lower segment number winning a tie. No victim is offered when no segment is
+The victim picker scans every count word. Each count bank's part of a scan
+advances only in that bank's idle read slots, the cycles in which it reads
+no word for a count update or register access, so a scan has no bound in
+time. Between two victims taken, the bench's victim measurement (run B5,
+50,000 cycles, seeds 1 to 4) saw at most 148 cycles idle and 157 cycles
+under uniform random host writes. With host writes that hit at full rate,
+each write sends an increment and a decrement to the open segment's count
+bank, and the longest wait was 16,452 to 16,469 cycles. It ended when the
+open segment closed and the next one lay in another count bank, so a supply
+of segments that share one count bank makes it longer. After a
+full scan the picker offers the closed segment of least count, the lower
+segment number winning a tie. No victim is offered when no segment is
 closed, and the scan then starts again. ``vic_count`` is the count read
 during the scan. Decrements that arrive after that read are not shown.
 Accepting the victim clears the segment's closed flag. The next scan starts
@@ -249,11 +265,14 @@ Contract of the map-paging block
   returns dropped.
 - A writeback writes ``wb_loc`` for ``wb_lba``. It has no release. A
   writeback can carry a location that a later update of the LBA has already
-  replaced in the cache (a flush writeback that waits while the LBA is
-  written again), so the map-paging block must accept it. The map in DRAM is
-  exact only after a flush at quiescence.
+  replaced in the cache (the writeback of an evicted way that waits while the
+  LBA is written again), so the map-paging block must accept it. The map in
+  DRAM is exact only after a flush at quiescence.
 - Each lookup and relocate request gets exactly one release, in any order and
-  after any delay.
+  after any delay. At most 65,535 releases are outstanding. Once the releases
+  outstanding and the request offered on the miss port number 65,535, the
+  block offers no new lookup or relocate request until a release arrives,
+  and a ``miss_valid`` already high stays high until its transfer.
 
 Requests of different LBAs are independent, and their order is free.
 
@@ -318,8 +337,10 @@ Registers
 ---------
 
 Every register lives on the ``clk`` side and is reset by ``rst_n``, except
-the AXI4-Lite transfer logic. RO fields ignore writes. WC fields are cleared
-by writing 1. Reads of WO registers return zero.
+the AXI4-Lite transfer logic. Every field is reset to zero, except ID and
+STATUS.INIT, which is set during the initialization that follows a core
+reset. RO fields ignore writes. WC fields are cleared by writing 1. Reads of
+WO registers return zero.
 
 ======= ========= ==== ========================================================
 offset  name      type fields
@@ -340,22 +361,22 @@ offset  name      type fields
                        segments (0 to 2)
 0x010   OPEN      RO   [25:0] ``{open segment, next page}``; zero when none
 0x014   BUFFER    RO   [11:0] oldest buffered segment; [27:16] the other
-0x018   PENDING   RO   [15:0] releases outstanding; [31:16] relocations
-                       accepted and not completed
+0x018   PENDING   RO   [15:0] releases outstanding (at most 65,535); [31:16]
+                       relocations accepted and not completed
 0x01C   CLOSE     WO   [11:0] segment whose closed flag is set
 0x020   COUNT_SEG RW   [11:0] segment for COUNT_DATA
 0x024   COUNT_DAT RW   read: [15] closed flag and [14:0] count of segment
                        COUNT_SEG; write: replaces them
 0x028   HOSTS     RO   host writes accepted
 0x02C   RELOCS    RO   relocations accepted
-0x030   HITS      RO   updates that hit in a map bank
-0x034   MISSES    RO   updates that missed in a map bank
+0x030   HITS      RO   host writes and relocations that hit in a map bank
+0x034   MISSES    RO   host writes and relocations that missed in a map bank
 0x038   WBACKS    RO   writebacks transferred
 0x03C   SENSOR    RO   [11:0] last reading; [12] its mode; [31] a reading has
                        arrived since the core reset
 ======= ========= ==== ========================================================
 
-The counters are 32 bits, cleared by a core reset, and wrap.
+The counters are 32 bits and wrap.
 
 Accesses to CLOSE and COUNT_DAT reach the count store and complete when the
 store has carried them out. A COUNT_DAT write takes effect after every count
@@ -368,12 +389,33 @@ Counts
 ------
 
 A count word holds ``{closed, count[14:0]}`` for one segment. Counts change
-only by increments and decrements, and the updates of one segment take
-effect in the order in which they were made. The block may merge updates of
-one segment into one signed sum. An update (or merged sum) that would take a
-count below zero or above 16,384 leaves the count unchanged and sets
-``STATUS.COUNT_ERROR``. In correct traffic this never happens: every
-increment is made at acceptance, before any decrement that it pairs with.
+only by increments and decrements. Each count bank collects its updates in a
+queue of two entries, and an update that finds an entry of its segment there
+is merged into it as one signed sum. A lone update is held in the queue for
+16 cycles to collect merges, and no update stays there longer than 17, so
+only updates of one segment that reach the queue at most 16 cycles apart
+can be merged. An increment reaches the queue 2 cycles after its
+acceptance. Decrements and register accesses reach it through one side lane,
+at least 3 cycles after they are made. The store applies an update, or a
+merged sum, 2 cycles after it leaves the queue, so an increment is applied
+at most 21 cycles after its acceptance. These bounds are derived from the
+RTL.
+
+The side lane waits while the queue is full, and the queue stays full while
+its bank takes an increment of another segment in every cycle (host writes
+and relocations alternating into two segments of one count bank). That wait
+has no bound, and a decrement can then take effect after increments of its
+segment that were made later. Increments of one segment take effect in the
+order in which they were made, and so do its decrements from one source.
+
+An update (or merged sum) that would take a count below zero or above 16,384
+leaves the count unchanged. It sets ``STATUS.COUNT_ERROR`` when the store
+applies it, not when the update is made, and the bit reads set 2 cycles
+after that, at most 23 cycles after the acceptance of a refused increment.
+A write of 1 clears the bit, and an update refused after that sets it
+again, even one made before the write. In correct traffic no update is
+refused: every increment is made at acceptance, before any decrement that
+it pairs with, and a count never exceeds the pages given to its segment.
 
 When a map update hits, the old location's segment is decremented when the
 bank decides. When it misses, the old location's segment is decremented by
@@ -387,11 +429,12 @@ a location, a valid bit and a dirty bit. A host write that hits rewrites the
 way with the new location and marks it dirty. A host write that misses
 installs the entry, dirty, in the lowest invalid way of the set, else the
 lowest clean way, else the way under the bank's round-robin pointer, which
-then advances. An evicted dirty way goes to the writeback port, and a lookup
-for the new LBA goes to the miss port with ``miss_new`` set to the
-location installed. A relocation that misses installs nothing and sends a
-relocate request. Updates of one bank take effect in acceptance order, so
-back-to-back updates of one set or one LBA behave as if serial.
+then advances. Each bank's pointer is 0 after a core reset. An evicted
+dirty way goes to the writeback port, and a lookup for the new LBA goes to
+the miss port with ``miss_new`` set to the location installed. A relocation
+that misses installs nothing and sends a relocate request. Updates of one
+bank take effect in acceptance order, so back-to-back updates of one set or
+one LBA behave as if serial.
 
 Every map update is written to its set at most 7 cycles after acceptance
 when its bank queue is empty and the south ports are ready.
@@ -408,33 +451,39 @@ The flush waits until ``CTRL.INTAKE`` is clear and no request is in the hash,
 dispatch, bank queue or bank pipeline stages, so every write accepted
 before it is flushed. It then visits every set of every bank, sends every
 valid dirty way to the writeback port and marks it clean. When the last
-writeback has been made, FLUSH_BUSY clears and FLUSH_DONE sets. A FLUSH
+writeback has transferred, FLUSH_BUSY clears and FLUSH_DONE sets. A FLUSH
 written while a flush runs is ignored.
 
 Resets
 ------
 
 Both resets are synchronous and active low. No port accepts a transfer while
-the logic behind it is in reset: every ready falls at the first edge after
-the reset is sampled low and rises only after the logic behind the port has
-left reset.
+the logic behind it is in reset. Every ready is low from the edge that first
+samples the reset low, so the last transfer can happen at that edge, and it
+rises only after the logic behind the port has left reset.
 
 ``rst_n`` resets the core: the front end, the map banks, the south queue, the
 count store, the victim picker, the registers and the sensor domain. Its
 minimum length is 48 ``clk`` cycles, which covers the port register and
-reset tree and two ``sns_clk`` edges for the sensor registers. A core reset
-discards the cache, the counts, the open and buffered segments and every
-request in flight, so software first clears ``CTRL.INTAKE``, flushes, and
-waits until STATUS shows FLUSH_DONE, no QUEUED and no OUTSTANDING. After the
-reset, the block clears every map and count word (256 cycles) with
-STATUS.INIT set, and ``CTRL.INTAKE`` is clear. Software may restore counts and
-closed flags through COUNT_DAT before it sets INTAKE. ``rst_n`` does not
-reset the bus stage or the AXI4-Lite transfer logic.
+reset tree and two ``sns_clk`` edges for the sensor registers. The core
+runs on until the reset reaches its units, so a valid output can still be
+high, and transfer, up to the third edge after the one that first samples
+``rst_n`` low. The reset then discards the cache, the counts, the open and
+buffered segments and every request in flight, so software first clears
+``CTRL.INTAKE``, flushes, and waits until STATUS shows FLUSH_DONE, no QUEUED
+and no OUTSTANDING. After the reset, the block clears every map and count
+word (256 cycles) with STATUS.INIT set, and ``CTRL.INTAKE`` is clear.
+Software may restore counts and closed flags through COUNT_DAT before it
+sets INTAKE. ``rst_n`` does not reset the bus stage or the AXI4-Lite
+transfer logic.
 
 ``axi_rst_n`` resets the AXI4-Lite side and, through a register onto
 ``clk``, the ``clk`` side of the register transfer. Its minimum length is 4
-``axi_clk`` cycles. An access in flight is lost without a response, and the
-registers on ``clk`` keep their values. If the lost access had been passed to
+``axi_clk`` cycles. ``axi_bvalid`` and ``axi_rvalid`` are low, like the
+readys, from the edge that first samples ``axi_rst_n`` low, so no response
+transfers in an AXI reset. The accesses in flight are lost without a
+response, and a write among them may already have taken effect. The
+registers on ``clk`` keep their values. If a lost access had been passed to
 the count store, its answer is discarded when it arrives, and no later
 access is passed to the count store before that, so a stale answer never
 completes a later access.

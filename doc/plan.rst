@@ -125,12 +125,19 @@ edge  step
 4     read word registered
 5     tag compare, way choice and entry update registered; miss,
       writeback and decrement requests handed on
-6     macro write of the set
+6     macro write of the set (edge 7 when the update before
+      it is written to the macros at edge 3)
 ===== =========================================================
 
 The host completion therefore transfers 3 cycles after acceptance, one
-cycle inside the bound of 4, and the set is written 6 cycles after
-acceptance, one cycle inside the bound of 7.
+cycle inside the bound of 4. The macro read moves from edge 3 to edge 4
+when the update before is written to the macros at edge 3, so the set is
+written 6 or 7 cycles after acceptance. The bank-level testbench
+(``tests/bank/run.sh``) measures a map set write latency of at most 7
+cycles. It counts from acceptance, taken as two edges before the bank queue
+write as in the table, to the edge of the macro write, over the requests
+that find their bank queue empty with the south, decrement and completion
+outputs ready.
 
 The four-round hash uses a round function of one rotate-AND and two XOR
 levels, so the whole network is about twelve gate levels and fits one stage.
@@ -182,8 +189,9 @@ that it pairs with, whatever order the releases return in.
 
 The victim picker gives each count bank its own scan address and running
 minimum, advanced in that bank's own idle read slots, so that a bank that is
-busy with updates does not hold back the others. When all eight banks have
-finished, the eight minima are combined. A scan takes at least 128 cycles.
+busy with updates does not hold back the reads of the others. When all eight
+banks have finished, the eight minima are combined. A scan takes at least
+128 cycles and has no upper bound (Yotei-VAM interface, Victim).
 
 Clocks
 ------
@@ -199,12 +207,14 @@ two, and every crossing is a register-to-register path timed by STA.
 
 ``sns_clk`` is generated from ``clk`` by a divide-by-16 register chain with
 a 50% duty cycle. In test mode a clock mux selects ``clk`` in its place. The
-mux's test input is taken from a node of the register tree chosen so that the
-sensor registers see the test clock within about 10 ps of the ``clk`` mean at
-the slow corner. The only registers on ``sns_clk`` are the sensor input
-registers and the reading capture register. The reading moves to a ``clk`` register one cycle after each
-``sns_clk`` edge, which is a synchronous path with 15 ``clk`` cycles of
-margin over the sensor's 600 ps output delay.
+tree stage takes the mux's test input from the node of the register tree
+that brings the sensor registers nearest the ``clk`` mean in scan shift, at
+the slow corner on placement parasitics. Their arrival on the final database is given with
+the clock figures of the integration notes (Yotei-VAM integration notes,
+Clocks). The only registers on ``sns_clk`` are the sensor input registers
+and the reading capture register. The reading moves to a ``clk`` register
+one cycle after each ``sns_clk`` edge, which is a synchronous path with 15
+``clk`` cycles of margin over the sensor's 600 ps output delay.
 
 The bus stage's 288 data registers sit behind one ASAP7 ICG cell enabled by
 ``bus_in_valid``. The valid register is clocked every cycle. Every clock
@@ -215,10 +225,11 @@ Resets
 
 Both resets are synchronous inputs. ``rst_n`` is registered at the port,
 passes one global stage and one stage per unit, so the core leaves reset
-three edges after ``rst_n`` is sampled high. Every ready output is the AND
-of its registered value, the inverted port register and the inverted last
-stage, so it falls at the first edge after the reset is sampled low and
-rises only after the logic behind it has left reset.
+three edges after ``rst_n`` is sampled high. Every ready output, and on
+``axi_clk`` each response valid, is gated by a hold register that is set
+from the edge that first samples the reset low until the last stage has
+released, so it is low from that edge and rises only after the logic
+behind it has left reset.
 
 The divider is cleared only in the first cycle of a core reset and then
 runs, so the sensor registers see ``sns_clk`` edges while the reset is held.

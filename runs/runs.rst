@@ -110,6 +110,17 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - :doc:`mutants`
+   * - B5
+     - bench of the commit that adds its record, RTL of 98fd07e
+     - bench victim measurement, three loads, seeds 1 to 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`victim_wait`
    * - C1
      - 491d325 (clock tree trial from P4)
      - clock tree

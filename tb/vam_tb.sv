@@ -2224,6 +2224,104 @@ module vam_tb;
     final_check(40000);
   endtask
 
+  // longest wait for a victim under one load, selected by +victim_load, with closed segments present throughout.
+  // A wait runs from the edge at which a victim is taken, or the last edge at which no segment was closed, to the
+  // next edge with vic_valid high; vic_ready stays high, so that victim is taken on the same edge.
+  localparam int SCAN_FIRST = 1024;
+  localparam int SCAN_CLOSED = 400;
+  localparam int SCAN_CYCLES = 50000;
+
+  task automatic test_victim();
+    string load;
+    longint started;
+    longint taken_before;
+    longint misses_before;
+    longint accepts_before;
+    longint writes;
+    longint closes;
+    longint open_bank_decrements;
+    longint open_wait;
+    host_completion_t accepted;
+
+    if (!$value$plusargs("victim_load=%s", load) || (load != "hits" && load != "idle" && load != "uniform")) begin
+      fail("test victim needs +victim_load=hits, idle or uniform");
+    end
+    set_all_ready();
+    victim_pattern.set_never();
+    paging.delay_min = 2;
+    paging.delay_max = 24;
+    boot();
+
+    // working set written once, so later writes hit
+    if (load == "hits") begin
+      build_pool(192, 6);
+      foreach (lba_pool[i]) begin
+        push_host(lba_pool[i]);
+      end
+      wait_quiet(4000);
+    end
+
+    // closed segments for the whole run
+    for (int segment = SCAN_FIRST; segment < SCAN_FIRST + SCAN_CLOSED; segment++) begin
+      close_segment(segment);
+    end
+
+    // load, victims taken as offered
+    if (load == "hits") begin
+      host_mode = HOST_POOL;
+    end else if (load == "uniform") begin
+      host_mode = HOST_UNIFORM;
+    end
+    misses_before = reference.misses;
+    taken_before = victims_taken;
+    writes = 0;
+    closes = 0;
+    open_bank_decrements = 0;
+    victim_interval_max = 0;
+    victim_pattern.set_always();
+    victim_interval_tracking = 1;
+    last_victim_cycle = cycle;
+    started = cycle;
+    while (cycle - started < SCAN_CYCLES) begin
+      accepts_before = host_accepts;
+      @(posedge clk);
+      if (reference.closed_total == 0) begin
+        fail($sformatf("bench: no closed segment left after %0d victims", victims_taken - taken_before));
+      end
+
+      // decrements that meet the increment in one count bank
+      if (host_accepts != accepts_before) begin
+        accepted = reference.host_completions[$];
+        writes++;
+        if (page_of(accepted.location) == PAGES - 1) begin
+          closes++;
+        end
+        if (reference.earlier.exists(accepted.lba) &&
+            segment_of(reference.earlier[accepted.lba]) % 8 == segment_of(accepted.location) % 8) begin
+          open_bank_decrements++;
+        end
+      end
+    end
+    victim_interval_tracking = 0;
+    open_wait = cycle - last_victim_cycle;
+    host_mode = HOST_OFF;
+
+    $display("FIGURE victim_scan_cycles %0d", cycle - started);
+    $display("FIGURE victim_scan_victims %0d", victims_taken - taken_before);
+    $display("FIGURE victim_scan_wait_max %0d", victim_interval_max);
+    $display("FIGURE victim_scan_wait_open %0d", open_wait);
+    $display("FIGURE victim_scan_host_writes %0d", writes);
+    $display("FIGURE victim_scan_segment_closes %0d", closes);
+    $display("FIGURE victim_scan_open_bank_decrements %0d", open_bank_decrements);
+    if (load == "hits" && reference.misses != misses_before) begin
+      fail($sformatf("%0d misses in the hit load, the working set does not fit the cache",
+                     reference.misses - misses_before));
+    end
+
+    victim_pattern.set_never();
+    final_check(40000);
+  endtask
+
   // pass-through bus
 
   task automatic test_bus();
@@ -3598,6 +3696,7 @@ module vam_tb;
       "sameset": test_sameset();
       "stall": test_stall();
       "gc": test_gc();
+      "victim": test_victim();
       "bus": test_bus();
       "reset": test_reset();
       "flush": test_flush();
