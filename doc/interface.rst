@@ -437,7 +437,8 @@ bank take effect in acceptance order, so back-to-back updates of one set or
 one LBA behave as if serial.
 
 Every map update is written to its set at most 7 cycles after acceptance
-when its bank queue is empty and the south ports are ready.
+when its bank queue is empty, the south ports are ready and the count store
+has taken the bank's last decrement.
 
 The order between the miss and writeback ports follows the rule of the
 contract above. Between different LBAs it is free, and so is the order in
