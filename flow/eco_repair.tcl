@@ -98,8 +98,8 @@ proc split_slow_nets {clock_limit_ps data_limit_ps} {
       continue
     }
 
-    # Buffers only. Copies of two inverters in a trial on R10's database got
-    # no global route in the same session, so eco.tcl stopped on them.
+    # buffers only; inverter copies have not been run since the split moved
+    # behind the start of the incremental global route
     if {![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
@@ -182,6 +182,11 @@ if {$session eq "fast_func"} {
   move_far_registers 30
 }
 
+# The incremental global route gives guides only to nets changed after its
+# start, so the split comes after it. Copies made before it got no guide unless
+# the repair changed them again (R12: 2 of 4 copies' nets).
+global_route -start_incremental
+
 # nets whose far loads see a slow edge; the clock figure is the 60 ps limit at
 # TT taken to the session's corner with the ratio that R10's bus leaves showed
 # (FF 0.92, SS 1.20 of TT), less 5 ps
@@ -191,7 +196,6 @@ split_slow_nets $clock_slew_limit 288
 # repair in place; the cells already placed are locked, so that only new and
 # resized cells move and the neighbours' pin access stays as the router found it
 set eco_hold_margin 5
-global_route -start_incremental
 if {$corner eq "slow"} {
   repair_design
 }
