@@ -102,7 +102,8 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(STAMPS)/eco.sha
 	$(call ECO_REPAIR,fast,func,route)
 	$(call ECO_REPAIR,fast,shift,eco_fast_func)
 	$(call ECO_REPAIR,slow,func,eco_fast_shift)
-	VAM_ECO_KEEP_MARKERS=$(ECO_KEEP_MARKERS) $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+	VAM_ECO_KEEP_MARKERS=$(ECO_KEEP_MARKERS) $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl \
+		> $(FLOW_DIR)/eco_console.log 2>&1; status=$$?; tail -n 60 $(FLOW_DIR)/eco_console.log; exit $$status
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(STAMPS)/final.sha
 	$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl

@@ -55,12 +55,24 @@ global_connect
 check_placement -verbose
 
 # A pin beside a new cell can lose its access point (DRT-1231) on a net that
-# was not touched. The router stops there, so that net's wires are taken off
-# too and the router runs again.
+# was not touched, and a net that the router reroutes beside new cells can be
+# left broken at its end check (DRT-0206, R13: bus_in_data[180] and [276]
+# beside the hold buffers at the west edge). The router stops on either, so
+# those nets' wires are taken off too and it runs again. It prints the broken
+# nets on the console alone, which make keeps in eco_console.log.
 proc route_changes {} {
+  set console $::build_dir/eco_console.log
+  set console_start [expr {[file exists $console] ? [file size $console] : 0}]
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::drc_report -save_guide_updates -verbose 1} error]
   set messages [utl::teeStringEnd]
+  flush stdout
+  if {$failed && [file exists $console]} {
+    set channel [open $console]
+    seek $channel $console_start
+    append messages [read $channel]
+    close $channel
+  }
   return [list $failed $error $messages]
 }
 for {set attempt 1} {1} {incr attempt} {
@@ -69,8 +81,19 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-  if {![llength $pins] || $attempt == 3} {
+  set broken [regexp -all -inline {checkConnectivity break, net (\S+)} $messages]
+  if {(![llength $pins] && ![llength $broken]) || $attempt == 3} {
     error $error
+  }
+  foreach {match name} $broken {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$name: no such net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "attempt $attempt: wires of $name taken off, broken at the router's end check"
+    }
   }
   foreach {match pin} $pins {
     set slash [string last / $pin]
