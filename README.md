@@ -16,59 +16,42 @@ by `flow/picture.tcl` and `flow/picture.py` (`make picture PICTURE_STAGE=final`)
 map macros dark grey, count macros lighter grey, the sensor red, and each
 unit's cells in a color of its own. Fill and decap cells are left out.
 
-## Release 1.1
+## Release 1.2
 
-**Status: signed off.** Release 1.1 is the commit that adds
-`runs/release_1_1.rst`, and its flow is that of b964c5c. It adds spare cells, early and late timing models, a scan capture simulation,
-the ECO stage's stop on router markers, clock gate views that let the flow
-time the bus registers in shift mode, fixes to the tree stage and the hold
-sessions, and a split of slow nets in the ECO stage. The RTL stays frozen at
-9df37bb, and the outline, pins, macro places, power grid and limits are as
-released.
-
-Its database comes from two runs in one fresh clone and one build folder
-(`runs/release_run_r10.rst`). R10, one
-`make signoff SIGNOFF_FLAGS=--record THREADS=8` at 25fd0eb from an empty
-folder, built the design to GDS in 1 h 47 min, and both scan simulations
-passed, but its sign-off S9 failed on two items: five clock pins of the bus
-registers at 64.9 ps at TT (limit 60 ps) and 14 data pins at 0.324 ns at FF
-(limit 0.32 ns), each at the far end of one long routed net. The ECO stage
-now splits such nets (340637b, b964c5c). R11 ran the same command in the
-same clone and folder at b964c5c, so make rebuilt the design from the ECO stage on,
-since every earlier stage's inputs were unchanged; R10's databases up to the
-ECO stage equal R9's byte for byte. R11's sign-off S10 ended with SIGNOFF PASS
-vam: 29 passed, with frozen, antenna, levels, faults and record not
-applicable and the outline goal included, and the release run S11
-(`signoff run signoff/vam.toml --release -j 4` on the same database, 40 min)
-ended with SIGNOFF PASS vam: 30 passed, with frozen, antenna, levels and
-faults not applicable. The
-scan shift simulation (8 chains, 12,222 registers) and the scan capture
-simulation (four patterns, 0 wrong and 0 unknown bits) passed on the final
-netlist. `make handoff` and `make check-views` passed with no failure: the
-LEF pins matched the DEF, every port figure of the late and early models
-(3,404 in function, 3,412 in shift) lay within 0.001 ps of the flat timing
-at SS, TT and FF, and the 576 top-level paths, the models with `scan_en`
-held and the hand-off SDC agreed with the flat figures. R11 took 2 h 18 min
-from its start to the end of the read-back. Because the database comes from
-two runs in one folder,
-the single run from an empty folder at the release commit is still open
-(see Open).
+**Status: not yet signed off.** Release 1.2 mends two faults of release
+1.1's RTL, `make signoff` runs the project's own target checks as well, and
+the ECO stage's net split and routing loop are mended:
 
 | change | reason | record |
 | --- | --- | --- |
-| 84 spare groups of ten RVT cells on a 26 um grid, 72 spare scan flops on the chains | a late function change costs metal layers only | design plan, spare cells; `make spares` |
-| early models `vam_early_CORNER.lib` and `vam_shift_early_CORNER.lib` beside the late ones, read back one-sided | the top can check hold on paths from the block | integration notes, hand-off files; runs V2, R11 |
-| the ECO stage stops on router markers (`ECO_KEEP_MARKERS=1` goes on) | no final database or GDS from a routing with markers | `runs/eco_route_time.rst`, run R9 |
-| the ECO stage takes the tree's non-default rule off the clock nets before it routes | R9's ECO routing ended on 156 spacing markers at those nets | `runs/release_run_r9.rst`, run N1 |
-| the ECO stage splits a net whose far loads see a slow edge, with a copy of its driving buffer | R10's sign-off failed on the clock-pin slew at TT and the data slew at FF | `runs/release_run_r10.rst` |
-| clock gate views with the rising arc kept at `scan_en` = 1 | the shift sessions time the 288 bus registers | `runs/shift_clock_gate.rst` |
-| far registers moved off branch nets too, the `axi_clk` delay chain placed between its root and the port, the port reference picked after the parasitics | no late move in the ECO stage, no cell cluster at the core edge, hold repair on the right reference | `runs/tree_and_hold.rst`, run T1 |
-| scan capture simulation against the synthesized netlist | the chains capture, not only shift | design plan, scan capture |
+| the miss port offers no new lookup or relocate request while 65,535 releases are outstanding | the count of releases outstanding wrapped at 65,536, so STATUS.OUTSTANDING cleared while releases were still to come | interface, PENDING and the contract of the map-paging block; bench `test=south` |
+| `axi_bvalid` and `axi_rvalid` are low from the edge that first samples `axi_rst_n` low | both stayed high one edge into an AXI reset, against the AXI4-Lite reset rule | interface, Resets; bench `test=regs` and a check in every run |
+| `make signoff` runs the four-state reset simulation, the bank bench's set write latency and the SLVT share of the final database | these targets were checked in CI only, or on the placed database | `Makefile`, target `signoff` |
+| the ECO stage splits slow nets after the incremental global route has started | R12 stopped in the ECO stage on a copy's net without a global route | `runs/release_run_r12.rst` |
+| the ECO routing loop routes again a net that the router's end check finds broken | R13's first start stopped on DRT-0206 | `runs/release_run_r12.rst` |
 
-`runs/release_1_1.rst` sets R11's figures beside release 1.0's, with a cause
-for each change over 2%. Closed in this release are the rows of the table
-above, each shown by the check or run that it names. What stays open is
-listed under Open below, first the single run from an empty folder.
+The RTL changed at 98fd07e, and the layout is built anew from it. R12, one
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` at 98fd07e from a fresh
+clone and an empty build folder, reached its routed database and stopped in
+the ECO stage on a split net without a global route. R13 runs the same
+command in the same folder from the ECO stage on. Its first start stopped in
+the ECO routing on two bus input nets that the router left broken
+(DRT-0206), and the routing loop now routes such nets again
+(`runs/release_run_r12.rst`). Until R13's sign-off passes, release 1.1's
+figures below (S10) stand for the layout, and the bench figures for both.
+
+## Release 1.1
+
+**Status: signed off.** It stays the signed-off release until release 1.2
+passes, and its RTL holds the two faults above. Release 1.1 is the commit
+that adds `runs/release_1_1.rst`, with the RTL of 9df37bb and the flow of
+b964c5c. It added spare cells, early and late timing models, a scan capture
+simulation, the ECO stage's stop on router markers and its split of slow
+nets. Its database comes from R10, one `make signoff` from an empty folder,
+and R11, which make rebuilt from the ECO stage in the same folder; R11's
+sign-off S10 and the release run S11 ended with SIGNOFF PASS
+(`runs/release_run_r10.rst`). `runs/release_1_1.rst` sets its figures beside
+release 1.0's.
 
 ## Release 1.0
 
@@ -120,11 +103,14 @@ release 1.1's last changes, `runs/closure.rst` those of release 1.0,
 
 ## RTL freeze
 
-The RTL is frozen at commit 9df37bb, the last commit that changed `rtl/`.
-The clock tree, routing and sign-off runs called for no RTL change: the one
-RTL finding of S1, fourteen unread page bits of `rls_old`, is the design's
-intent and is listed under `[[allow]]`. From this commit on, an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at 9df37bb for releases 1.0 and 1.1. Two faults that
+bench checks written for them show (releases outstanding wrapping at 65,536,
+AXI response valids high one edge into an AXI reset) changed it at 98fd07e,
+the last commit that changed `rtl/`, and the layout was rebuilt from that
+RTL rather than mended by an ECO. The one RTL finding of S1, fourteen unread
+page bits of `rls_old`, is the design's intent and is listed under
+`[[allow]]`. An RTL change needs a reason from a report, a review or a
+failing test.
 
 | outline figure | value |
 |---|---|
@@ -140,25 +126,46 @@ run R11; the outline has not changed since run R2.
 
 ## Open
 
-- Release 1.1's database comes from two runs in one clone and one folder:
-  R10 from an empty folder up to its failed sign-off, and R11, which make
-  rebuilt from the ECO stage after the ECO stage's change. No single
-  `make signoff` from an empty folder at the release commit has been run
-  yet. R10's databases up to the ECO stage equal R9's byte for byte, so
-  such a run is expected to give R11's database, but that is not shown.
-- The ECO stage's net split copies buffers only. Copies of two inverters got
-  no global route in their session, and why was not found. Its clock
-  thresholds (50 ps at FF, 68 ps at SS) are the TT limit scaled with the
-  ratios of R10's bus registers, not a TT session of their own.
+- Release 1.2 has no signed-off database yet: R12 stopped in the ECO stage
+  and R13's first start in the ECO routing (`runs/release_run_r12.rst`).
+  Once R13 passes, its database too comes from two runs in one folder (R12
+  from an empty folder to the routed database, R13 from the ECO stage), and
+  a single `make signoff` from an empty folder at the release commit stays
+  to be run.
+- The ECO stage's net split copies buffers only, and inverter copies have not
+  been run since the split moved behind the start of the incremental global
+  route. Its clock thresholds (50 ps at FF, 68 ps at SS) are the TT limit
+  scaled with the ratios of R10's bus registers, not a TT session of their
+  own.
+- The count store's side lane, which carries the decrements and the
+  register accesses, waits while its bank's queue takes an increment of
+  another segment in every cycle (host writes and relocations alternating
+  into two segments of one count bank). That wait has no bound, and the
+  interface states it, but no bench run drives that pattern. A throwaway
+  simulation of the count store alone, not kept in the tree, held a
+  decrement for 297 cycles until the increments stopped. From reading the RTL, a COUNT_DAT write can also pass a decrement
+  that a source still holds behind a full skid register, against the
+  interface's rule that the write takes effect after every update already
+  made. That case was not simulated.
+- The victim measurement B5 gave a longest wait of 16,452 to 16,469 cycles
+  with hits at full rate, above the 16,192 cycles that `test=gc` allows in
+  its own load, and a segment supply within one count bank, which would make
+  the wait longer, was not run (`runs/victim_wait.rst`).
+- The bench reaches the release limit with lookups alone and `miss_ready`
+  high. Relocate requests at the limit and a toggling `miss_ready` there are
+  not driven.
 - The ECO stage's routing session covers the whole die in its first two
   passes, so it takes as long for a few nets as for many: 30 minutes and
-  29 GB for R7's 36 nets, 24 min for R10's 15 and 29 min 34 s for R11's 54.
+  29 GB for R7's 36 nets, 24 min for R10's 15, 29 min 34 s for R11's 54
+  and about 30 min for R13's 58.
   Trial window sessions that write only the routed nets' wires back and
   check them in a second round routed R9's 15 nets in 5 min 51 s at 5.3 GB
   and R7's 36 in 7 min 49 s, and sign-off's routing check passed on both
   final databases (runs X10 and X11, `runs/eco_route_time.rst`). They are
   not in the flow yet: they ran outside make and through no whole sign-off,
-  and each round still costs about 2 minutes whatever the count.
+  and each round still costs about 2 minutes whatever the count. Their
+  scripts in `runs/eco_window` run with the flow of b4ee6ad on the ECO
+  stage's inputs, outside make and CI.
 - The tree stage moves registers more than 30 um from their clock buffer, but
   hold buffers and legalization after it can push one just past the limit.
   In R9, R10 and R11 the ECO stage moved one such register
