@@ -235,10 +235,12 @@ the ECO stage's marker check, the scan shift simulation with its fault case
 and `signoff run --early` on the placed database, and ends with a line
 `N passed, N failed`.
 
-The whole sign-off, from a clean checkout to GDS, then the spare cell
-table, the project's scan shift and scan capture simulations, the command on
-the final database, the hand-off views and their read-back, on 8 threads and
-with 30 GB of memory in detailed routing. Release 1.0's run R7 took 2 h 51 min
+The whole sign-off, from a clean checkout to GDS, then the four-state reset
+simulation, the bank bench's set write latency, the SLVT share of the final
+database, the spare cell table, the project's scan shift and scan capture
+simulations, the command on the final database, the hand-off views and their
+read-back, on 8 threads and with 30 GB of memory in detailed routing. It
+stops at the first of these that fails. Release 1.0's run R7 took 2 h 51 min
 from an empty folder to the end of the read-back, and the same commit took
 5 h 50 min on another build machine. Release 1.1 took 3 h 36 min in two
 parts: R10 reached its routed database in 1 h 17 min from an empty folder,
