@@ -6,9 +6,10 @@ of 98fd07e, the commit that mends the miss port's release limit and the AXI
 response valids, with ``build/`` linked to an empty folder
 (``/var/cache/vam-rel3``). It ran from 10:11 to 12:09 and stopped in the ECO
 stage. R13 is the same command in the same clone and folder after the ECO
-stage's changes, so make rebuilds the design from the ECO stage on. Its
-first start stopped in the ECO routing, and its second start runs with the
-routing loop's retry.
+stage's changes, so make rebuilt the design from the ECO stage on. Both its
+starts stopped in the ECO routing, the second after the routing loop's
+third attempt with 8 router markers left, so release 1.2 has no signed-off
+database.
 
 R12
 ---
@@ -75,3 +76,51 @@ that the end check names. The router prints those names on the console
 only, so make keeps the ECO routing session's console in
 ``eco_console.log``, and the loop reads the lines that the failed attempt
 added there.
+
+R13, second start
+-----------------
+
+At 665756e make started again from the ECO stage (13:40 to 15:17, 1 h
+37 min, 29.9 GB peak). The repair sessions and the first routing attempt
+repeated the first start exactly, down to the two broken nets. The loop then
+took their wires off and routed twice more:
+
+======= ======================================= ==================================
+attempt markers after the passes                end
+======= ======================================= ==================================
+1       248, 34, 20                             end check: ``bus_in_data[180]``
+                                                and ``[276]`` broken
+2       19, 19, 18                              end check: ``bus_in_data[178]``
+                                                broken
+3       27, 23, 24, 12, 12, then 8 in every     8 markers left
+        later pass
+======= ======================================= ==================================
+
+::
+
+    Error: eco.tcl, 122 8 router markers left by the ECO routing (/var/cache/vam-rel3/flow/reports/eco_drc.rpt)
+
+Six of the eight markers (metal spacing, end-of-line keep-out and cut
+spacing on M4 and V4, each reported twice) lie on ``bus_in_data[36]`` at its
+port pin on the west edge (x = 0 to 0.096 um, y = 90.6 um), and two on
+``net12377``, one of the split nets, at (173.0, 117.1) um on V5. So the stage
+wrote no database, and R13 has no final database, GDS or sign-off.
+
+Every failure of the ECO routing in R13 is on a bus input beside the west
+edge. The fast session put 19 hold buffers on bus inputs there, next to
+their input buffers, and the router reroutes the untouched bus nets nearby
+while it clears the markers around them. It then either leaves a net
+unconnected at its port pin or ends with markers at one. The window routing
+of the trials X10 and X11, which holds every other net fixed, is the
+candidate mend, and a hold repair that keeps its buffers off the port
+column is another. Neither was run in R13.
+
+What was not run
+----------------
+
+R12 and R13 reached no final database, so no sign-off, scan simulation,
+hand-off or read-back ran on release 1.2's layout. The bench, coverage and
+mutants of release 1.2 ran in CI at 766a8d8 and 38d4102 (17 passed, 0
+failed each), and the gate-level runs of the bench passed on R12's
+synthesized netlist (``signoff run --only gatesim``, 12 of 13 items, the
+final netlist's item failing for want of a final database).

@@ -528,6 +528,28 @@ session (see :doc:`clock_tree` for the fast corner).
      - 53.36%
      - 82,479
      - :doc:`release_run_r10`
+   * - R12
+     - 98fd07e, make signoff from an empty folder
+     - ECO stage, stopped on a split net without a global route
+     - +6.3 (global route)
+     - 0
+     - 
+     - 
+     - 0 after detailed route (1 h 8 min)
+     - 
+     - 82,113 (global route)
+     - :doc:`release_run_r12`
+   * - R13
+     - 8473d47 and 665756e, make signoff in R12's clone and folder, rebuilt from the ECO stage
+     - ECO routing, stopped twice (DRT-0206, then 8 router markers after three attempts)
+     - 
+     - 
+     - 
+     - 
+     - ECO 248, 34, 20; 19, 19, 18; 27 to 8 markers
+     - 
+     - 
+     - :doc:`release_run_r12`
    * - X10
      - b4ee6ad with window routing scripts, on R7's ECO inputs, trial
      - ECO routing in a window, 7 min 49 s, 5.9 GB, then final stage

@@ -32,13 +32,17 @@ the ECO stage's net split and routing loop are mended:
 
 The RTL changed at 98fd07e, and the layout is built anew from it. R12, one
 `make signoff SIGNOFF_FLAGS=--record THREADS=8` at 98fd07e from a fresh
-clone and an empty build folder, reached its routed database and stopped in
-the ECO stage on a split net without a global route. R13 runs the same
-command in the same folder from the ECO stage on. Its first start stopped in
-the ECO routing on two bus input nets that the router left broken
-(DRT-0206), and the routing loop now routes such nets again
-(`runs/release_run_r12.rst`). Until R13's sign-off passes, release 1.1's
-figures below (S10) stand for the layout, and the bench figures for both.
+clone and an empty build folder, reached its routed database (0 violations)
+and stopped in the ECO stage on a split net without a global route. R13 ran
+the same command in the same folder from the ECO stage on. Its first start
+stopped on two bus input nets that the router left broken (DRT-0206), and
+its second start, with the routing loop's retry, ended its third attempt
+with 8 router markers, six of them at the port pin of `bus_in_data[36]`
+(`runs/release_run_r12.rst`). So release 1.2 has no final database, and no
+sign-off, scan simulation or hand-off ran on its layout. Its bench,
+coverage and mutants pass in CI, and the gate-level runs passed on R12's
+synthesized netlist. The figures below are release 1.1's (S10) for the
+layout, and the bench figures hold for both.
 
 ## Release 1.1
 
@@ -66,12 +70,16 @@ beside release 1.1's in `runs/release_1_1.rst`.
 
 ## Targets and results
 
+The layout figures are those of release 1.1's database (sign-off S10 on run
+R11), since release 1.2 has none yet. The bench figures are the same on
+release 1.2's RTL (CI at 38d4102).
+
 | target | specification | result | run |
 | --- | --- | --- | --- |
 | sustained updates on uniform LBAs | at least 700 per 1,000 cycles | 991 | S10, bench `test=workload` |
 | peak updates | 1,000 per 1,000 cycles | 1,000 | S10 |
 | host completion latency | at most 4 cycles | 3 | S10 |
-| map set write latency | at most 7 cycles | 7 | `tests/bank/run.sh`, 9df37bb |
+| map set write latency | at most 7 cycles | 7 | `tests/bank/run.sh`, 9df37bb and 98fd07e |
 | setup at SS, 1.176 ns | no negative slack | +25.6 ps | S10, extracted, both modes |
 | hold at SS, TT and FF | no negative slack | +5.4 ps worst (FF, shift) | S10 |
 | static IR drop, VDD | at most 2% | VDD 1.34% (9.38 mV), VSS 1.24% | S10 |
@@ -126,12 +134,14 @@ run R11; the outline has not changed since run R2.
 
 ## Open
 
-- Release 1.2 has no signed-off database yet: R12 stopped in the ECO stage
-  and R13's first start in the ECO routing (`runs/release_run_r12.rst`).
-  Once R13 passes, its database too comes from two runs in one folder (R12
-  from an empty folder to the routed database, R13 from the ECO stage), and
-  a single `make signoff` from an empty folder at the release commit stays
-  to be run.
+- Release 1.2 has no signed-off database. Every ECO routing failure of R13
+  lies on a bus input at the west edge, beside the 19 hold buffers that the
+  fast session put on other bus inputs there, on nets that were not among
+  those to route. The window routing of trials X10 and X11, which holds
+  every other net fixed, and a hold repair that keeps its buffers off the
+  port column are the candidate mends. Neither has been run. The single
+  `make signoff` from an empty folder at a release commit is still to be
+  run as well.
 - The ECO stage's net split copies buffers only, and inverter copies have not
   been run since the split moved behind the start of the incremental global
   route. Its clock thresholds (50 ps at FF, 68 ps at SS) are the TT limit
