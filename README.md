@@ -20,7 +20,7 @@ unit's cells in a color of its own. Fill and decap cells are left out.
 
 **Status: not yet signed off.** Release 1.2 mends two faults of release
 1.1's RTL, `make signoff` runs the project's own target checks as well, and
-the ECO stage's net split and routing loop are mended:
+the ECO stage's net split and routing loop are changed:
 
 | change | reason | record |
 | --- | --- | --- |
