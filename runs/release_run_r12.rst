@@ -124,3 +124,23 @@ mutants of release 1.2 ran in CI at 766a8d8 and 38d4102 (17 passed, 0
 failed each), and the gate-level runs of the bench passed on R12's
 synthesized netlist (``signoff run --only gatesim``, 12 of 13 items, the
 final netlist's item failing for want of a final database).
+
+Trial X15: window routing on R13's ECO inputs
+---------------------------------------------
+
+X15 ran the window routing scripts of ``runs/eco_window`` (trials X10 and
+X11, :doc:`eco_route_time`) on a copy of R13's ``eco_slow_func.odb`` and its
+three net lists, with the flow of e0670af, 4 threads, outside make::
+
+    round 1: 58 nets routed, 3 markers on them
+      {Corner Spacing} M3 55.1340 128.7790 55.1520 128.7790 {net:u_bank0/_0790_ net:clknet_leaf_156_clk_regs}
+    round 2: 58 nets routed, 0 markers on them
+    router markers: 0
+
+The window sessions took 557 and 178 s (11.6 GB peak), the check sessions
+294 and 282 s, and the stage 22 min 4 s. No bus net was broken or marked, since
+the window session holds every other net fixed. The final stage on its
+database then reported 82,504 cells, an SLVT share of 28.06%, no router
+marker and +23.8 ps of setup at SS in the flow's own session. No GDS,
+sign-off, scan simulation or hand-off ran on it, and the flow does not use
+these scripts yet.

@@ -550,6 +550,17 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - :doc:`release_run_r12`
+   * - X15
+     - e0670af with window routing scripts, on R13's ECO inputs, trial
+     - ECO routing in a window, 22 min 4 s, 11.6 GB, then final stage
+     - +23.8 (final stage)
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 
+     - 82,504
+     - :doc:`release_run_r12`
    * - X10
      - b4ee6ad with window routing scripts, on R7's ECO inputs, trial
      - ECO routing in a window, 7 min 49 s, 5.9 GB, then final stage

@@ -138,10 +138,11 @@ run R11; the outline has not changed since run R2.
   lies on a bus input at the west edge, beside the 19 hold buffers that the
   fast session put on other bus inputs there, on nets that were not among
   those to route. The window routing of trials X10 and X11, which holds
-  every other net fixed, and a hold repair that keeps its buffers off the
-  port column are the candidate mends. Neither has been run. The single
-  `make signoff` from an empty folder at a release commit is still to be
-  run as well.
+  every other net fixed, routed R13's 58 nets with no marker in two rounds
+  (trial X15, 22 min), and the final stage on its database reported +23.8 ps
+  of setup at SS. It is not in the flow yet, and no sign-off ran on that
+  database. The single `make signoff` from an empty folder at a release
+  commit is still to be run as well.
 - The ECO stage's net split copies buffers only, and inverter copies have not
   been run since the split moved behind the start of the incremental global
   route. Its clock thresholds (50 ps at FF, 68 ps at SS) are the TT limit
