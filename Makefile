@@ -54,7 +54,7 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/vt.tcl $(SDC) $(FLOW_SETTI
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/hold.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,grt,flow/grt.tcl flow/hold.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_repair.tcl flow/router_markers.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS),ECO_KEEP_MARKERS=$(ECO_KEEP_MARKERS)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_repair.tcl flow/eco_window.tcl flow/eco_check.tcl flow/eco_wires.tcl flow/router_markers.tcl flow/vt.tcl $(SDC) constraints/shift.sdc $(FLOW_SETTINGS),ECO_KEEP_MARKERS=$(ECO_KEEP_MARKERS)))
 $(eval $(call content_stamp,final,flow/final.tcl flow/router_markers.tcl $(SDC) $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,gds,flow/gds.py))
 $(eval $(call content_stamp,views,flow/views.tcl $(SDC) $(FLOW_SETTINGS)))

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/router_markers.tcl
+source $flow_dir/eco_wires.tcl
 
 set repaired_db $build_dir/eco_slow_func.odb
 set eco_db $build_dir/eco.odb
@@ -54,64 +55,188 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# A pin beside a new cell can lose its access point (DRT-1231) on a net that
-# was not touched, and a net that the router reroutes beside new cells can be
-# left broken at its end check (DRT-0206, R13: bus_in_data[180] and [276]
-# beside the hold buffers at the west edge). The router stops on either, so
-# those nets' wires are taken off too and it runs again. It prints the broken
-# nets on the console alone, which make keeps in eco_console.log.
-proc route_changes {} {
-  set console $::build_dir/eco_console.log
-  set console_start [expr {[file exists $console] ? [file size $console] : 0}]
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::drc_report -save_guide_updates -verbose 1} error]
-  set messages [utl::teeStringEnd]
-  flush stdout
-  if {$failed && [file exists $console]} {
-    set channel [open $console]
-    seek $channel $console_start
-    append messages [read $channel]
-    close $channel
+# The nets are routed in a window session (flow/eco_window.tcl), which sees
+# the other nets as fixed shapes and returns the new wires by name. They go
+# into this database, so that every other net keeps its wires and every pin
+# its stored access point. The router's checker then runs on the whole layout
+# around the new wires (flow/eco_check.tcl). A net in a marker with another
+# net is routed again in the next round, with that other net kept fixed.
+set round_db $build_dir/eco_round.odb
+set net_file $build_dir/eco_round_nets.txt
+set keep_file $build_dir/eco_round_keep.txt
+set wire_file $build_dir/eco_round_wires.txt
+set check_report $build_dir/reports/eco_check.rpt
+set window_report $build_dir/reports/eco_window_drc.rpt
+set check_margin [$block getDbUnitsPerMicron]
+
+proc write_lines {path lines} {
+  set file [open $path w]
+  foreach line $lines {
+    puts $file $line
   }
-  return [list $failed $error $messages]
+  close $file
 }
-for {set attempt 1} {1} {incr attempt} {
-  lassign [route_changes] failed error messages
-  if {!$failed} {
+
+proc run_session {script log environment} {
+  foreach {name value} $environment {
+    set ::env($name) $value
+  }
+  set start [clock seconds]
+  set status [catch {exec openroad -no_init -no_splash -exit -threads $::thread_count $script >& $log} error]
+  foreach {name value} $environment {
+    unset ::env($name)
+  }
+  if {$status} {
+    error "[file tail $script] failed, see $log"
+  }
+  puts "[file tail $script]: [expr {[clock seconds] - $start}] s"
+}
+
+proc apply_wires {path} {
+  set names {}
+  set file [open $path]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name codes guides
+    set net [$::block findNet $name]
+    write_wire $net $codes
+    write_guides $net $guides
+    lappend names $name
+  }
+  close $file
+  return $names
+}
+
+# merged boxes around the routed nets' guides, which the router has updated
+# to cover their wires
+proc check_areas {names} {
+  set areas {}
+  foreach name $names {
+    foreach guide [[$::block findNet $name] getGuides] {
+      set rect [$guide getBox]
+      lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x0 y0 x1 y1
+      lappend areas [list [expr {$x0 - $::check_margin}] [expr {$y0 - $::check_margin}] \
+        [expr {$x1 + $::check_margin}] [expr {$y1 + $::check_margin}]]
+    }
+  }
+  for {set merged 1} {$merged} {} {
+    set merged 0
+    set next {}
+    foreach box $areas {
+      lassign $box x0 y0 x1 y1
+      set joined 0
+      for {set index 0} {$index < [llength $next]} {incr index} {
+        lassign [lindex $next $index] ax0 ay0 ax1 ay1
+        if {$x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0} {
+          lset next $index [list [expr {min($x0, $ax0)}] [expr {min($y0, $ay0)}] \
+            [expr {max($x1, $ax1)}] [expr {max($y1, $ay1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend next $box
+      }
+    }
+    set areas $next
+  }
+  return $areas
+}
+
+proc marker_sources {marker} {
+  return [regexp -all -inline {\S+} [lindex $marker 6]]
+}
+
+set routed {}
+foreach net $unrouted {
+  lappend routed [$net getName]
+}
+set to_route $routed
+set kept {}
+set max_rounds 4
+for {set round 1} {1} {incr round} {
+  write_db $round_db
+  write_lines $net_file $to_route
+  write_lines $keep_file [lmap name $kept {
+    if {$name in $to_route} continue
+    set name
+  }]
+  run_session $flow_dir/eco_window.tcl $build_dir/eco_window_$round.log [list \
+    VAM_ECO_WINDOW_DB $round_db VAM_ECO_WINDOW_NETS $net_file VAM_ECO_WINDOW_KEEP $keep_file \
+    VAM_ECO_WINDOW_WIRES $wire_file VAM_ECO_WINDOW_REPORT $window_report]
+  foreach name [apply_wires $wire_file] {
+    if {$name ni $routed} {
+      lappend routed $name
+    }
+  }
+  write_db $round_db
+  run_session $flow_dir/eco_check.tcl $build_dir/eco_check_$round.log [list \
+    VAM_ECO_CHECK_DB $round_db VAM_ECO_CHECK_AREAS [check_areas $routed] VAM_ECO_CHECK_REPORT $check_report]
+
+  # Every marker of the window router that names a routed net counts. The
+  # checker also reports false markers on single nets at the edges of its
+  # tiles, so one of its markers counts when it names a routed net and
+  # something else.
+  set found {}
+  set to_route {}
+  set markers {}
+  foreach marker [read_router_markers $window_report] {
+    lappend markers [list window $marker]
+  }
+  foreach marker [read_router_markers $check_report] {
+    lappend markers [list check $marker]
+  }
+  foreach entry $markers {
+    lassign $entry origin marker
+    set sources [marker_sources $marker]
+    set ours {}
+    set others {}
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$name in $routed} {
+        lappend ours $name
+      } elseif {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend others $name
+      }
+    }
+    if {![llength $ours] || ($origin eq "check" && [llength $sources] < 2)} {
+      continue
+    }
+    if {$marker in $found} {
+      continue
+    }
+    lappend found $marker
+    foreach name $ours {
+      if {$name ni $to_route} {
+        lappend to_route $name
+      }
+    }
+    foreach name $others {
+      if {$name ni $kept} {
+        lappend kept $name
+      }
+    }
+  }
+  puts "round $round: [llength $routed] nets routed, [llength $found] markers on them"
+  foreach marker $found {
+    puts "  $marker"
+  }
+  if {![llength $found] || $round == $max_rounds} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-  set broken [regexp -all -inline {checkConnectivity break, net (\S+)} $messages]
-  if {(![llength $pins] && ![llength $broken]) || $attempt == 3} {
-    error $error
-  }
-  foreach {match name} $broken {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "$name: no such net"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "attempt $attempt: wires of $name taken off, broken at the router's end check"
-    }
-  }
-  foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "$pin: no such instance"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "attempt $attempt: wires of [$net getName] taken off for $pin"
-    }
-  }
 }
+
+# the report holds the markers that count
+set drc [open $drc_report w]
+foreach marker $found {
+  lassign $marker rule layer x0 y0 x1 y1 sources
+  puts $drc "violation type: $rule\n\tsrcs: $sources\n\tbbox = ($x0, $y0) - ($x1, $y1) on Layer $layer"
+}
+close $drc
+file delete $round_db
 foreach net $unrouted {
   if {[$net getWire] eq "NULL"} {
     error "[$net getName] is still without wires"

@@ -1,6 +1,6 @@
-# markers of a detailed_route -output_drc report, each a list of rule, layer
-# and box in um; a missing report or a line that does not parse stops the
-# reader
+# markers of a detailed_route -output_drc report, each a list of rule, layer,
+# box in um and sources; a missing report or a line that does not parse stops
+# the reader
 proc read_router_markers {report} {
   if {![file exists $report]} {
     error "$report: no router report"
@@ -10,17 +10,23 @@ proc read_router_markers {report} {
   close $file
   set markers {}
   set rule ""
+  set sources ""
   foreach line $lines {
     set line [string trim $line]
     if {$line eq ""} {
       continue
     }
-    if {[regexp {^violation type: (.+)$} $line -> rule] || ($rule ne "" && [string match "srcs:*" $line])} {
+    if {[regexp {^violation type: (.+)$} $line -> rule]} {
+      set sources ""
+      continue
+    }
+    if {$rule ne "" && [regexp {^srcs:(.*)$} $line -> sources]} {
+      set sources [string trim $sources]
       continue
     }
     if {$rule ne "" && [regexp {^bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$} \
           $line -> x0 y0 x1 y1 layer]} {
-      lappend markers [list $rule $layer $x0 $y0 $x1 $y1]
+      lappend markers [list $rule $layer $x0 $y0 $x1 $y1 $sources]
       set rule ""
       continue
     }

@@ -178,10 +178,10 @@ Every run's first round left corner spacing markers between new and copied
 wires, on R7's inputs exactly Q5's 12 sign-off items, and the second round
 cleared them. The runs used copies of R9's or R7's ECO inputs, 4 threads and
 a memory limit of 10 GB, and called the trial ``eco.tcl`` directly, not
-through make. Their scripts, as run for X14, are kept in ``runs/eco_window``
-(``eco.tcl``, ``eco_window.tcl``, ``eco_wires.tcl``, ``eco_check.tcl`` and a
-``router_markers.tcl`` that also returns each marker's sources). The flow
-does not use them.
+through make. Their scripts, as run for X14 and X15, are the ECO stage's
+routing from release 1.2 on (``flow/eco.tcl``, ``flow/eco_window.tcl``,
+``flow/eco_wires.tcl``, ``flow/eco_check.tcl`` and ``flow/router_markers.tcl``,
+which also returns each marker's sources).
 
 =============================== ================ ============ ================ ============
 figure                          N1 (R9, whole    X11 (R9)     R7 (whole die)   X10 (R7)

@@ -128,8 +128,8 @@ final netlist's item failing for want of a final database).
 Trial X15: window routing on R13's ECO inputs
 ---------------------------------------------
 
-X15 ran the window routing scripts of ``runs/eco_window`` (trials X10 and
-X11, :doc:`eco_route_time`) on a copy of R13's ``eco_slow_func.odb`` and its
+X15 ran the window routing scripts then kept in ``runs/eco_window`` (trials
+X10 and X11, :doc:`eco_route_time`) on a copy of R13's ``eco_slow_func.odb`` and its
 three net lists, with the flow of e0670af, 4 threads, outside make::
 
     round 1: 58 nets routed, 3 markers on them
@@ -142,5 +142,5 @@ The window sessions took 557 and 178 s (11.6 GB peak), the check sessions
 the window session holds every other net fixed. The final stage on its
 database then reported 82,504 cells, an SLVT share of 28.06%, no router
 marker and +23.8 ps of setup at SS in the flow's own session. No GDS,
-sign-off, scan simulation or hand-off ran on it, and the flow does not use
-these scripts yet.
+sign-off, scan simulation or hand-off ran on it. The same scripts, unchanged,
+became the ECO stage's routing (``flow/eco.tcl`` and the scripts it starts).

@@ -20,7 +20,7 @@ unit's cells in a color of its own. Fill and decap cells are left out.
 
 **Status: not yet signed off.** Release 1.2 mends two faults of release
 1.1's RTL, `make signoff` runs the project's own target checks as well, and
-the ECO stage's net split and routing loop are changed:
+the ECO stage's net split and routing are changed:
 
 | change | reason | record |
 | --- | --- | --- |
@@ -28,7 +28,7 @@ the ECO stage's net split and routing loop are changed:
 | `axi_bvalid` and `axi_rvalid` are low from the edge that first samples `axi_rst_n` low | both stayed high one edge into an AXI reset, against the AXI4-Lite reset rule | interface, Resets; bench `test=regs` and a check in every run |
 | `make signoff` runs the four-state reset simulation, the bank bench's set write latency and the SLVT share of the final database | these targets were checked in CI only, or on the placed database | `Makefile`, target `signoff` |
 | the ECO stage splits slow nets after the incremental global route has started | R12 stopped in the ECO stage on a copy's net without a global route | `runs/release_run_r12.rst` |
-| the ECO routing loop routes again a net that the router's end check finds broken | R13's first start stopped on DRT-0206 | `runs/release_run_r12.rst` |
+| the ECO stage routes its nets in a window session that holds every other net fixed, writes their wires back by name, and checks the layout around them, in rounds | R13's whole-die ECO routing broke bus input nets that it was not asked to route (DRT-0206, then 8 markers); the window routing of trial X15 routed R13's 58 nets with no marker | `runs/release_run_r12.rst`, `runs/eco_route_time.rst` |
 
 The RTL changed at 98fd07e, and the layout is built anew from it. R12, one
 `make signoff SIGNOFF_FLAGS=--record THREADS=8` at 98fd07e from a fresh
@@ -140,9 +140,9 @@ run R11; the outline has not changed since run R2.
   those to route. The window routing of trials X10 and X11, which holds
   every other net fixed, routed R13's 58 nets with no marker in two rounds
   (trial X15, 22 min), and the final stage on its database reported +23.8 ps
-  of setup at SS. It is not in the flow yet, and no sign-off ran on that
-  database. The single `make signoff` from an empty folder at a release
-  commit is still to be run as well.
+  of setup at SS. It is now the ECO stage's routing; the single
+  `make signoff` from an empty folder at a release commit is still to be run
+  with it.
 - The ECO stage's net split copies buffers only, and inverter copies have not
   been run since the split moved behind the start of the incremental global
   route. Its clock thresholds (50 ps at FF, 68 ps at SS) are the TT limit
@@ -165,18 +165,13 @@ run R11; the outline has not changed since run R2.
 - The bench reaches the release limit with lookups alone and `miss_ready`
   high. Relocate requests at the limit and a toggling `miss_ready` there are
   not driven.
-- The ECO stage's routing session covers the whole die in its first two
-  passes, so it takes as long for a few nets as for many: 30 minutes and
-  29 GB for R7's 36 nets, 24 min for R10's 15, 29 min 34 s for R11's 54
-  and about 30 min for R13's 58.
-  Trial window sessions that write only the routed nets' wires back and
-  check them in a second round routed R9's 15 nets in 5 min 51 s at 5.3 GB
-  and R7's 36 in 7 min 49 s, and sign-off's routing check passed on both
-  final databases (runs X10 and X11, `runs/eco_route_time.rst`). They are
-  not in the flow yet: they ran outside make and through no whole sign-off,
-  and each round still costs about 2 minutes whatever the count. Their
-  scripts in `runs/eco_window` run with the flow of b4ee6ad on the ECO
-  stage's inputs, outside make and CI.
+- The ECO stage's window routing has run through make and a whole sign-off
+  in no run yet. As trials outside make it routed R9's 15 nets in
+  5 min 51 s at 5.3 GB, R7's 36 in 7 min 49 s (sign-off's routing check
+  passed on both final databases, runs X10 and X11,
+  `runs/eco_route_time.rst`) and R13's 58 in 22 min 4 s (X15). Every round
+  still costs its check session about 5 minutes at R13's size, and the stage
+  stops after four rounds with markers left.
 - The tree stage moves registers more than 30 um from their clock buffer, but
   hold buffers and legalization after it can push one just past the limit.
   In R9, R10 and R11 the ECO stage moved one such register
@@ -274,7 +269,11 @@ Stages one at a time: `make synth`, `floorplan`, `pdn`, `scan`, `place`,
 A stage is rebuilt when the content of its scripts or inputs changes. The
 flow and sign-off read the same mode files. Hold is repaired at the fast
 corner alone, one mode a session, after the tree, at global route and in the
-ECO stage, which then repairs the slow corner and routes the changed nets.
+ECO stage, which then repairs the slow corner and routes the changed nets:
+a window session routes them with every other net fixed (`flow/eco_window.tcl`),
+their wires are written back by name (`flow/eco_wires.tcl`), the router's
+checker runs around them (`flow/eco_check.tcl`), and a net in a marker with
+another net is routed again in the next round, at most four.
 The ECO stage stops when its routing leaves a router marker, and writes no
 database. `make eco ECO_KEEP_MARKERS=1` writes it all the same, and the final
 stage then reports `router_check FAIL` with the count in `final.rpt`.
