@@ -10,10 +10,12 @@ register stage. What happens at the ports and registers is specified in the
 interface document (Yotei-VAM interface), and the structure and its margins
 in the design plan (Yotei-VAM design plan).
 
-Every figure names the run that made it. Run R11 is the routed database of
-release 1.1, which sign-off S10 judged. Its pin, bump and sensor positions
-are those of release 1.0's run R6 (the DEF's pin section is the same, and so
-is the sensor's place). The clock figures were read from R11's final
+Every figure names the run that made it. Run R14 is the routed database of
+release 1.2, which sign-off S12 judged. Its pin, bump and sensor positions
+are those of release 1.0's run R6: R14's DEF gives the pin counts, layers and
+spans of the table below, the sensor's place and the bump sites of
+``pdn_sources.rpt`` are the floorplan and grid scripts' own, and neither
+script has changed since R6. The clock figures were read from R14's final
 database and its extracted parasitics by ``make clock-figures``
 (``tests/clock_figures/run.sh``), one corner in each OpenSTA session.
 
@@ -22,11 +24,11 @@ Outline and pins
 
 The block is a rectangle of 326.16 x 218.16 um (71,155 um2) with its origin at
 the lower left corner, and the core sits 2.16 um inside the die on every side
-(run R11). The long side runs east-west. Signals inside the block are routed
+(run R14). The long side runs east-west. Signals inside the block are routed
 on M2 to M7, and M8 and M9 carry only the power mesh, so the top routes no
 signal over the block.
 
-Signal pins are placed by edge and interface (run R11). The positions are in
+Signal pins are placed by edge and interface (run R14). The positions are in
 block coordinates, along the edge. The abstract LEF holds every pin with its
 shape.
 
@@ -102,7 +104,7 @@ M8 and M9 are covered by alternating ``VDD`` and ``VSS`` straps, 1.4 um wide
 with a pair every 5.0 um (M9 vertical, M8 horizontal). ``VDD`` straps on M9
 are centered at x = 3.053 um and every 5.0 um after it, and ``VSS`` straps
 2.5 um from them. The top connects to the M9 straps only, through bump pads
-of 16 um on a lattice of 50 um for each net (run R11):
+of 16 um on a lattice of 50 um for each net (run R14):
 
 ========= =========================================== ======
 net       bump centers (um)                           bumps
@@ -131,16 +133,16 @@ block's figure counts from the bump pads inward, and the top keeps the rest
 of the 2% for the package, the bumps and any redistribution above M9:
 
 ========== ==================== ======================
-net        block, run R11 / S10 left for the top
+net        block, run R14 / S12 left for the top
 ========== ==================== ======================
-``VDD``    1.34% (9.38 mV)      0.66% (4.62 mV)
-``VSS``    1.24% (8.71 mV)      0.76% (5.29 mV)
+``VDD``    1.37% (9.56 mV)      0.63% (4.44 mV)
+``VSS``    1.35% (9.48 mV)      0.65% (4.52 mV)
 ``VDDS``   0.49% (3.45 mV)      1.51% (10.55 mV)
 ========== ==================== ======================
 
-The block's drop was computed at 155.0 mW (the workload run at TT, sign-off
-S10), of which 126.8 mW are in the SRAM macros. Release 1.0 (S6) read 1.51%
-on ``VDD`` and 1.13% on ``VSS``. The share left for the top
+The block's drop was computed at 155.1 mW (the workload run at TT, sign-off
+S12), of which 126.8 mW are in the SRAM macros. Release 1.1 (S10) read 1.34%
+on ``VDD`` and 1.24% on ``VSS``, release 1.0 (S6) 1.51% and 1.13%. The share left for the top
 follows the block's figure of the run that is handed off.
 
 Clocks
@@ -159,28 +161,29 @@ the clock port, taken midway between the early and the late arrival under the
 5% derate of the mode's constraints. The sinks are the register clock pins and
 the macro clock pins of each tree. The clock gate of the bus stage and the
 divider's top bit, which is the root of ``sns_clk``, are left out. Skew is the
-latest sink less the earliest. Run R11, function mode:
+latest sink less the earliest. Run R14, function mode:
 
 =========== ====== ====== ======== ======== ======== ======
 clock       corner sinks  min (ps) mean     max      skew
 =========== ====== ====== ======== ======== ======== ======
-``clk``     SS     12,127 343.7    373.5    409.1    65.4
-``clk``     FF     12,127 187.4    219.1    266.5    79.0
-``axi_clk`` SS     108    403.0    405.6    409.2    6.2
-``axi_clk`` FF     108    234.5    236.6    239.2    4.7
-``sns_clk`` SS     19     610.2    613.2    614.6    4.4
-``sns_clk`` FF     19     342.5    344.5    345.5    3.0
+``clk``     SS     12,125 334.1    366.1    407.0    72.9
+``clk``     FF     12,125 185.4    215.5    260.8    75.4
+``axi_clk`` SS     108    402.3    405.5    409.5    7.3
+``axi_clk`` FF     108    234.1    236.8    240.6    6.5
+``sns_clk`` SS     19     590.7    592.9    593.3    2.6
+``sns_clk`` FF     19     331.0    332.5    332.8    1.8
 =========== ====== ====== ======== ======== ======== ======
 
-The ``clk`` sinks are 12,095 registers, 72 of them spare flops, and the clock
+The ``clk`` sinks are 12,093 registers, 70 of them spare flops, and the clock
 pins of the 24 SRAM macros (32 pins). The ``sns_clk`` sinks are the 18 sensor
 registers and the sensor's clock pin, and their insertion delay includes the
 ``clk`` tree up to the divider. In scan shift the ``clk`` tree also takes the
-sensor domain through the test clock mux (12,147 sinks). Its mean is 373.6 ps
-at SS and 219.2 ps at FF, and its latest sinks are the sensor registers at
-491.4 ps (SS) and 284.9 ps (FF). ``axi_clk`` reads the same in both modes.
-Release 1.0's run R6 had 12,055 ``clk`` sinks with a mean of 372.0 ps at SS
-and 218.6 ps at FF and a skew of 83.4 and 84.2 ps.
+sensor domain through the test clock mux (12,145 sinks). Its mean is 366.3 ps
+at SS and 215.6 ps at FF, and its latest sinks are the sensor registers at
+478.2 ps (SS) and 276.3 ps (FF). ``axi_clk`` reads the same in both modes.
+Release 1.1's run R11 had 12,127 ``clk`` sinks with a mean of 373.5 ps at SS
+and 219.1 ps at FF and a skew of 65.4 and 79.0 ps, and release 1.0's run R6
+12,055 sinks with a mean of 372.0 and 218.6 ps and a skew of 83.4 and 84.2 ps.
 
 The flow and ``make clock-figures`` read clock gate views in which the rising
 edge passes with ``scan_en`` at 1, so the shift figures include the 288 bus
@@ -193,20 +196,20 @@ The two trees meet in the register block. A crossing pair is an ``axi_clk``
 register and a ``clk`` register joined by logic in either direction. The
 phase of a pair is the ``clk`` arrival at its ``clk`` register less the
 ``axi_clk`` arrival at its ``axi_clk`` register, both from aligned port edges.
-Run R11, function mode:
+Run R14, function mode:
 
 ========================== ====== ====== ======== ======== ======== ======== ========
 direction                  corner pairs  min (ps) mean     max      setup    hold
                                                                     slack    slack
 ========================== ====== ====== ======== ======== ======== ======== ========
-``axi_clk`` to ``clk``     SS     2,681  -44.7    -34.0    -26.6    +169.3   +129.8
-``axi_clk`` to ``clk``     FF     2,681  -25.5    -19.5    -13.6    +614.3   +67.9
-``clk`` to ``axi_clk``     SS     73     -39.8    -30.6    -25.8    +695.4   +75.7
-``clk`` to ``axi_clk``     FF     73     -22.1    -17.0    -13.1    +880.0   +36.3
+``axi_clk`` to ``clk``     SS     2,681  -54.0    -41.0    -31.3    +241.2   +129.7
+``axi_clk`` to ``clk``     FF     2,681  -31.6    -23.1    -14.9    +633.6   +62.0
+``clk`` to ``axi_clk``     SS     73     -49.0    -38.3    -32.5    +719.9   +73.9
+``clk`` to ``axi_clk``     FF     73     -27.3    -21.7    -16.1    +915.3   +30.4
 ========================== ====== ====== ======== ======== ======== ======== ========
 
-``axi_clk`` therefore reaches the crossing registers about 34 ps (SS) and
-20 ps (FF) after ``clk``. The slack columns are the worst of the paths between
+``axi_clk`` therefore reaches the crossing registers about 41 ps (SS) and
+23 ps (FF) after ``clk``. The slack columns are the worst of the paths between
 the crossing registers, with the specification's uncertainty and derate
 already taken.
 
@@ -219,12 +222,13 @@ allow:
 =========== ============================= =============================
 corner      ``axi_clk`` early by at most  ``axi_clk`` late by at most
 =========== ============================= =============================
-SS          129.8 ps                      75.7 ps
-FF          67.9 ps                       36.3 ps
+SS          129.7 ps                      73.9 ps
+FF          62.0 ps                       30.4 ps
 =========== ============================= =============================
 
-The top must keep the ``axi_clk`` port edge within 67.9 ps before and 36.3 ps
-after the ``clk`` port edge (run R11; release 1.0 allowed 62.6 and 35.2 ps).
+The top must keep the ``axi_clk`` port edge within 62.0 ps before and 30.4 ps
+after the ``clk`` port edge (run R14; release 1.1 allowed 67.9 and 36.3 ps,
+release 1.0 62.6 and 35.2 ps).
 In scan shift the hold side is the same and setup has nearly the whole 10 ns
 period.
 
@@ -273,19 +277,20 @@ placement, and chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 ===== =========== ===========
 chain clock       length
 ===== =========== ===========
-0     ``clk``     1,731
-1     ``clk``     1,741
-2     ``clk``     1,726
-3     ``clk``     1,726
-4     ``clk``     1,727
+0     ``clk``     1,737
+1     ``clk``     1,735
+2     ``clk``     1,725
+3     ``clk``     1,725
+4     ``clk``     1,726
 5     ``clk``     1,732
-6     ``clk``     1,731
+6     ``clk``     1,732
 7     ``axi_clk`` 108
 ===== =========== ===========
 
-The lengths are those of run R11: 12,150 registers and 72 spare flops, each
-spare chained after its nearest ``clk`` register (release 1.0 had 1,721 on
-each of chains 0 to 5 and 1,716 on chain 6). The sensor registers are
+The lengths are those of run R14: 12,150 registers and 70 spare flops, each
+spare chained after its nearest ``clk`` register (release 1.1's run R11 had
+72 spare flops, and release 1.0 had 1,721 on each of chains 0 to 5 and 1,716
+on chain 6). The sensor registers are
 on the ``clk`` chains and shift through the test clock mux. In scan shift both
 clock ports carry a 100 MHz test clock with ``test_mode`` and ``scan_en`` held
 at 1, and every port has 3,000 ps outside of the 10 ns period. In function
@@ -296,8 +301,8 @@ Port budgets
 
 The port delays are counted from the mean clock arrival at the block's
 registers, so each budget holds when the top clocks its register at the other
-end of the path at the block's mean insertion delay (``clk`` 373.5 ps at SS
-and 219.1 ps at FF, ``axi_clk`` 405.6 ps and 236.6 ps, run R11). A top register
+end of the path at the block's mean insertion delay (``clk`` 366.1 ps at SS
+and 215.5 ps at FF, ``axi_clk`` 405.5 ps and 236.8 ps, run R14). A top register
 clocked later than that takes the difference out of the budget. With 35 ps of
 setup uncertainty the function mode leaves:
 
@@ -332,7 +337,7 @@ enabled by ``bus_in_valid``. Both ends have 650 ps outside.
 Sensor keep-out
 ---------------
 
-The sensor (8.046 x 12.150 um) is placed at (159.030, 103.008) um (run R11),
+The sensor (8.046 x 12.150 um) is placed at (159.030, 103.008) um (run R14),
 so its center is at (163.053, 109.083) um, within 0.03 um of the center of
 the outline. No cell lies within 5 um of it, in the box from (154.030, 98.008)
 to (172.076, 120.158) um. Its view obstructs M1 to M5 over the macro, so no
@@ -345,7 +350,7 @@ Spare cells
 
 The flow places groups of spare cells over the standard-cell area, so that a
 late fix can be made in the metal layers alone. Release 1.0's database holds
-none. The figures below come from the final database of run R11. Every group
+none. The figures below come from the final database of run R14. Every group
 is one row of ten RVT cells, 4.806 um wide:
 
 ====== ======================= ==========================================
@@ -370,11 +375,13 @@ group lies on a tap column, within 2 um of a macro, in the blockages between
 back-to-back macros or in the sensor's 5 um halo, so the 12 squares over
 macros have none. A group is named by its square, and its cells are
 ``spare_COLUMN_ROW_KIND`` (column 0 to 11 from the west, row 0 to 7 from the
-south). R11 has 84 groups with 828 cells (104.6 um2, 0.90% of the standard
-cell area). The 12 groups at both ends of the
-bus channel (columns 0 and 11, rows 3 and 4) and in the channels of the north
-map banks (rows 6 and 7) have no flop, because no ``clk`` register lies within
-25 um of them, so R11 has 72 spare flops.
+south). R14 has 84 groups with 826 cells (103.9 um2, 0.90% of the standard
+cell area). The 14 groups at both ends of the
+bus channel (columns 0, 1, 10 and 11 of row 3, columns 0 and 11 of row 4) and
+in the channels of the north map banks (rows 6 and 7) have no flop, because
+no ``clk`` register lies within 25 um of them, so R14 has 70 spare flops
+(release 1.1's R11 had 72; the RTL change of release 1.2 moved the placement,
+and groups 1_3 and 10_3 lost their last register within reach).
 
 Every spare cell is placed FIXED. The logic inputs of a group are tied low
 through the group's tie cell, and the gates' outputs are left open. The gates
@@ -383,8 +390,9 @@ uses them. Each spare flop has its clock pin on the ``clk`` tree like the
 registers around it, its ``SE`` on ``scan_en`` and its ``D`` tied low, and
 its ``QN`` drives the next scan input of its chain through a ``BUFx2`` of its
 own (``chain_buffer_spare_COLUMN_ROW_flop``) over a net marked do-not-touch.
-On R11's final database the spare flops' clock pins lay a median 5.5 um and
-at most 34.4 um from the clock buffer that drives them.
+On R14's final database the spare flops' clock pins lay a median 6.7 um and
+at most 44.9 um from the clock buffer that drives them (R11: 5.5 and
+34.4 um).
 
 ``make spares`` reads the final database in ``FLOW_DIR`` and writes
 ``build/flow/reports/spares.tsv``, one line for every spare cell with its
@@ -500,7 +508,7 @@ place and on the layer of the routed DEF's pin, and the LEF outline must equal
 the die. Each port's figure in each model is compared with the flat timing of
 the block in that mode at that corner, and the comparison is one-sided. A
 model may be pessimistic by up to 2% or 5 ps, but optimistic by 0.5 ps at
-most, against the block's hold margin of 5.4 ps (S10, FF). Setup, hold and the
+most, against the block's hold margin of 5.5 ps (S12, FF). Setup, hold and the
 late clock-to-output figure must therefore not be more than 0.5 ps below the
 flat figure, and the early clock-to-output figure not more than 0.5 ps above
 it. The hand-off SDC of each mode must give the worst setup and hold slack
@@ -532,18 +540,21 @@ hand-off model, which must not be optimistic against it by more than 0.5 ps,
 and every figure of the hand-off model must be in it, apart from those of
 ``scan_en`` itself.
 
-On release 1.1's database (run R11, 8 threads) ``make handoff`` and
-``make check-views`` passed with no failure. The LEF's 1,156 signal pins
-matched the DEF. The 3,404 port figures of each function model and the 3,412
-of each shift model, late and early, lay within 0.001 ps of the flat timing
-on either side at SS, TT and FF. The top-level runs compared 576 paths, and
-the top's register load added 0.7 to 1.7 ps at the outputs. With it, no path
-was optimistic by more than 0.03 ps. The shift models with ``scan_en`` held
-at 1 had 3,404 figures at each corner, each within 0.001 ps of the hand-off
-model's apart from two hold figures at FF that lay 0.011 ps below it, so
-the hand-off model is the more pessimistic there. The hand-off SDC gave the
-same worst setup and hold slack as the mode's own in both modes at every
-corner.
+On release 1.2's database (run R14, 8 threads, within its ``make signoff``)
+``make handoff`` and ``make check-views`` passed with no failure. The LEF's
+1,156 signal pins matched the DEF. The 3,404 port figures of each function
+model and the 3,412 of each shift model, late and early, lay within
+0.001 ps of the flat timing on either side at SS, TT and FF. The top-level
+runs compared 576 paths, and the top's register load added 0.7 to 1.7 ps at
+the outputs. With it, no path was optimistic by more than 0.03 ps (the
+largest, 0.028 ps, an early clock-to-output figure of ``miss_valid`` at SS).
+The shift models with ``scan_en`` held at 1 had 3,404 figures at each
+corner, each within 0.001 ps of the hand-off model's apart from one hold
+figure at FF (``host_valid``) that lay 0.008 ps below it, so the hand-off
+model is the more pessimistic there. The hand-off SDC gave the same worst
+setup and hold slack as the mode's own in both modes at every corner, and
+every port slack within 0.0005 ps. Release 1.1's database (run R11) passed
+the same read-back.
 
 The early models were first read back on release 1.0's database (run V2),
 where ``make handoff`` and ``make check-views`` passed in the same way. The

@@ -483,29 +483,34 @@ Trial run T2, on R7's synthesis and floorplan with the flow of 0ca1c09, ran
 through the clock tree and its hold repair. It placed 84 groups with 72
 flops, 828 cells and 104.6 um2, 0.90% of the standard-cell area after the
 tree, and 12,222 registers on the chains. The 12 flops removed sat in the
-channels of the north map banks and at both ends of the bus channel. The
-release run R11 placed the same groups and flops, and its ECO stage's repairs
-left them alone. ``make spares`` on R11's final database gave the largest
-distance from a logic cell to the nearest spare of each kind, the same to
-0.1 um as T2's on its clock tree database:
+channels of the north map banks and at both ends of the bus channel.
+Release 1.1's run R11 placed the same groups and flops. Release 1.2's run
+R14 placed the same 84 groups, and its scan stage removed two more flops,
+those of groups 1_3 and 10_3 in the bus channel, since the placement of
+release 1.2's RTL left no ``clk`` register within 25 um of them; so R14 has
+70 spare flops and 826 spare cells (103.9 um2, 0.90%). The ECO stage's
+repairs left every spare alone (``make spares`` stops otherwise).
+``make spares`` gave the largest distance from a logic cell to the nearest
+spare of each kind:
 
-====== ====== ============
-kind   cells  largest um
-====== ====== ============
-tie    84     28.1
-inv    84     27.9
-buf    84     27.7
-nand2  84     27.4
-nor2   84     27.0
-aoi22  84     26.8
-oai22  84     26.8
-mux2   84     26.7
-xor2   84     27.2
-flop   72     68.7
-====== ====== ============
+====== ============ ============ ====== ============
+kind   R11 cells    R11 largest  R14    R14 largest
+                    um           cells  um
+====== ============ ============ ====== ============
+tie    84           28.1         84     28.08
+inv    84           27.9         84     27.89
+buf    84           27.7         84     27.65
+nand2  84           27.4         84     27.35
+nor2   84           27.0         84     27.03
+aoi22  84           26.8         84     26.76
+oai22  84           26.8         84     26.76
+mux2   84           26.7         84     26.73
+xor2   84           27.2         84     26.78
+flop   72           68.7         70     68.74
+====== ============ ============ ====== ============
 
-On R11's final database the spare flops' clock pins lay a median 5.5 um and
-at most 34.4 um from the buffer that drives them. On T2's tree database the
+On R14's final database the spare flops' clock pins lay a median 6.7 um and
+at most 44.9 um from the buffer that drives them (R11: 5.5 and 34.4 um). On T2's tree database the
 largest was 37.2 um, with 71 of them on leaf nets and at most 33.3 ps of slew
 at TT on placement parasitics.
 

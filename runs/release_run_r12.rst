@@ -21,7 +21,7 @@ bench tasks shared the machine, so the stages took longer than R10's.
 ========================= ========== ============================================
 stage                     ended      figures
 ========================= ========== ============================================
-synthesis to scan         10:16      84 spare groups, 72 spare flops chained
+synthesis to scan         10:16      84 spare groups, 70 spare flops chained
 placement                 10:26      77,172 cells, +20.6 ps setup at SS
 tree and hold             10:38      30 far registers moved, 4,096 and 50 hold
                                      buffers (func, shift)

@@ -583,3 +583,58 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - :doc:`eco_route_time`
+   * - R14
+     - 2e726d0, make signoff SIGNOFF_FLAGS=--record THREADS=8 from a fresh clone and an empty folder (release 1.2)
+     - whole sign-off (S12), scan simulations, hand-off and read-back
+     - +23.8 (final stage)
+     - 0
+     - 
+     - 
+     - route 0 (45 min); ECO window routing 3, then 0 markers (13 min)
+     - 53.33%
+     - 82,504
+     - :doc:`release_run_r14`
+   * - R15
+     - 2e726d0, make signoff in a copy of R13's folder, rebuilt from the ECO stage
+     - final database equal to R14's; sign-off stopped twice by a memory guard beside R14's detailed route
+     - +23.8 (final stage)
+     - 
+     - 
+     - 
+     - ECO window routing 3, then 0 markers
+     - 
+     - 82,504
+     - :doc:`release_run_r14`
+   * - S12
+     - 2e726d0, sign-off of R14
+     - whole sign-off, PASS (29 passed, 947 s at 8 jobs)
+     - +23.8 (extracted)
+     - 0
+     - +5.5 (FF, function)
+     - 
+     - drc pass; 0 router markers
+     - 53.33%
+     - 82,504
+     - :doc:`release_run_r14`
+   * - S13
+     - 2e726d0, signoff run --release on R14's database
+     - release sign-off, PASS (30 passed, 28 min at 4 jobs); its record item compared with S10's recorded figures, all within tolerance
+     - +23.8 (extracted)
+     - 0
+     - +5.5 (FF, function)
+     - 
+     - 
+     - 53.33%
+     - 82,504
+     - :doc:`release_run_r14`
+   * - S14
+     - release commit of 1.2, signoff run --release on R14's database, with S12's figures recorded
+     - release sign-off, @S14ROW@
+     - +23.8 (extracted)
+     - 0
+     - +5.5 (FF, function)
+     - 
+     - 
+     - 53.33%
+     - 82,504
+     - :doc:`release_run_r14`

@@ -9,15 +9,15 @@ vam,bench_segment_starved_cycles,0
 vam,bench_updates_per_kcycle,991
 vam,bench_victim_wait_max,3873
 vam,bench_victims_taken,53
-vam,cell_area_um2,11599.3
+vam,cell_area_um2,11580
 vam,core_area_um2,68822.3
 vam,die_area_um2,71155.1
 vam,excepted_endpoints,0
 vam,exceptions,4
-vam,hold_slack_ns,0.005388
+vam,hold_slack_ns,0.005497
 vam,period_ns,1.176
-vam,power_mw,154.963
-vam,setup_slack_ns,0.025621
-vam,synth_cells,76622
-vam,timed_endpoints,55722
-vam,wire_length_um,733318
+vam,power_mw,155.054
+vam,setup_slack_ns,0.02377
+vam,synth_cells,76466
+vam,timed_endpoints,55718
+vam,wire_length_um,721110

@@ -11,16 +11,26 @@ and droop sensor at its center.
 
 ![routed layout](runs/final.png)
 
-The picture is the routed design of run R11, release 1.1's database, drawn
+The picture is the routed design of run R14, release 1.2's database, drawn
 by `flow/picture.tcl` and `flow/picture.py` (`make picture PICTURE_STAGE=final`):
 map macros dark grey, count macros lighter grey, the sensor red, and each
 unit's cells in a color of its own. Fill and decap cells are left out.
 
 ## Release 1.2
 
-**Status: not yet signed off.** Release 1.2 mends two faults of release
-1.1's RTL, `make signoff` runs the project's own target checks as well, and
-the ECO stage's net split and routing are changed:
+**Status: signed off.** Release 1.2 is the commit that adds
+`runs/release_run_r14.rst`, with the RTL of 98fd07e and the flow of 2e726d0.
+Its database comes from R14, one `make signoff SIGNOFF_FLAGS=--record
+THREADS=8` from a fresh clone of 2e726d0 with an empty build folder, which
+ran on 2026-12-27 from 17:07 to 19:57 (2 h 49 min) and passed every step: the flow to GDS, the
+project's own target checks, both scan simulations, sign-off S12 (SIGNOFF
+PASS vam: 29 passed, the outline goal included), the hand-off and its
+read-back. The release sign-off (`signoff run --release`) on the same database
+passed as S13 at 2e726d0 and as S14 at the release commit
+(`runs/release_run_r14.rst`). `runs/release_1_2.rst` sets its figures beside release
+1.1's. Release 1.2 mends two faults of release 1.1's RTL, `make signoff`
+runs the project's own target checks as well, and the ECO stage's net split
+and routing are changed:
 
 | change | reason | record |
 | --- | --- | --- |
@@ -28,34 +38,25 @@ the ECO stage's net split and routing are changed:
 | `axi_bvalid` and `axi_rvalid` are low from the edge that first samples `axi_rst_n` low | both stayed high one edge into an AXI reset, against the AXI4-Lite reset rule | interface, Resets; bench `test=regs` and a check in every run |
 | `make signoff` runs the four-state reset simulation, the bank bench's set write latency and the SLVT share of the final database | these targets were checked in CI only, or on the placed database | `Makefile`, target `signoff` |
 | the ECO stage splits slow nets after the incremental global route has started | R12 stopped in the ECO stage on a copy's net without a global route | `runs/release_run_r12.rst` |
-| the ECO stage routes its nets in a window session that holds every other net fixed, writes their wires back by name, and checks the layout around them, in rounds | R13's whole-die ECO routing broke bus input nets that it was not asked to route (DRT-0206, then 8 markers); the window routing of trial X15 routed R13's 58 nets with no marker | `runs/release_run_r12.rst`, `runs/eco_route_time.rst` |
+| the ECO stage routes its nets in a window session that holds every other net fixed, writes their wires back by name, and checks the layout around them, in rounds | R13's whole-die ECO routing broke bus input nets that it was not asked to route (DRT-0206, then 8 markers); R14's window routing routed the same 58 nets with no marker in two rounds (13 min) | `runs/release_run_r12.rst`, `runs/release_run_r14.rst` |
 
-The RTL changed at 98fd07e, and the layout is built anew from it. R12, one
-`make signoff SIGNOFF_FLAGS=--record THREADS=8` at 98fd07e from a fresh
-clone and an empty build folder, reached its routed database (0 violations)
-and stopped in the ECO stage on a split net without a global route. R13 ran
-the same command in the same folder from the ECO stage on. Its first start
-stopped on two bus input nets that the router left broken (DRT-0206), and
-its second start, with the routing loop's retry, ended its third attempt
-with 8 router markers, six of them at the port pin of `bus_in_data[36]`
-(`runs/release_run_r12.rst`). So release 1.2 has no final database, and no
-sign-off, scan simulation or hand-off ran on its layout. Its bench,
-coverage and mutants pass in CI, and the gate-level runs passed on R12's
-synthesized netlist. The figures below are release 1.1's (S10) for the
-layout, and the bench figures hold for both.
+The RTL changed at 98fd07e, and the layout was built anew from it, not
+mended by an ECO. Two earlier runs at release 1.2's RTL stopped in the ECO
+stage (R12 on a split net without a global route, R13 on bus inputs that the
+whole-die routing left broken or marked, `runs/release_run_r12.rst`); the
+two ECO changes above are their mends, and R14 ran with both.
 
 ## Release 1.1
 
-**Status: signed off.** It stays the signed-off release until release 1.2
-passes, and its RTL holds the two faults above. Release 1.1 is the commit
-that adds `runs/release_1_1.rst`, with the RTL of 9df37bb and the flow of
-b964c5c. It added spare cells, early and late timing models, a scan capture
-simulation, the ECO stage's stop on router markers and its split of slow
-nets. Its database comes from R10, one `make signoff` from an empty folder,
-and R11, which make rebuilt from the ECO stage in the same folder; R11's
-sign-off S10 and the release run S11 ended with SIGNOFF PASS
-(`runs/release_run_r10.rst`). `runs/release_1_1.rst` sets its figures beside
-release 1.0's.
+**Status: signed off, replaced by release 1.2.** Its RTL holds the two
+faults above. Release 1.1 is the commit that adds `runs/release_1_1.rst`,
+with the RTL of 9df37bb and the flow of b964c5c. It added spare cells, early
+and late timing models, a scan capture simulation, the ECO stage's stop on
+router markers and its split of slow nets. Its database comes from R10, one
+`make signoff` from an empty folder, and R11, which make rebuilt from the
+ECO stage in the same folder; R11's sign-off S10 and the release run S11
+ended with SIGNOFF PASS (`runs/release_run_r10.rst`). `runs/release_1_1.rst`
+sets its figures beside release 1.0's.
 
 ## Release 1.0
 
@@ -70,31 +71,30 @@ beside release 1.1's in `runs/release_1_1.rst`.
 
 ## Targets and results
 
-The layout figures are those of release 1.1's database (sign-off S10 on run
-R11), since release 1.2 has none yet. The bench figures are the same on
-release 1.2's RTL (CI at 38d4102).
+The figures are those of sign-off S12 on release 1.2's database (run R14)
+unless the row names another run.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| sustained updates on uniform LBAs | at least 700 per 1,000 cycles | 991 | S10, bench `test=workload` |
-| peak updates | 1,000 per 1,000 cycles | 1,000 | S10 |
-| host completion latency | at most 4 cycles | 3 | S10 |
-| map set write latency | at most 7 cycles | 7 | `tests/bank/run.sh`, 9df37bb and 98fd07e |
-| setup at SS, 1.176 ns | no negative slack | +25.6 ps | S10, extracted, both modes |
-| hold at SS, TT and FF | no negative slack | +5.4 ps worst (FF, shift) | S10 |
-| static IR drop, VDD | at most 2% | VDD 1.34% (9.38 mV), VSS 1.24% | S10 |
-| sensor rail static IR drop | at most 2% on VDDS, 0.4 mA from two bumps | 0.49% (3.45 mV) | S10 |
-| a sensor reading reaches its register in simulation | shown in simulation | passes on the RTL and on the synthesized and final netlists | S10, bench `test=bus,sensor` (bench and gatesim) |
-| power | | 155.0 mW (workload, TT), 126.8 mW of it in the macros | S10 |
-| clock-pin slew at TT | at most 60 ps | 47.7 ps | S10 (64.9 ps in S9, 55.4 ps in S8) |
-| utilization | 52% | 50.15% at the floorplan, 53.36% routed | floorplan.rpt, S10 |
-| outline | 1.5:1, long side east-west, die at most 71,160 um2 | 326.16 x 218.16 um, 71,155 um2 | S10, goal `die_area_um2` |
-| SLVT share | at most 32% of cells | 28.11% | R11 final.rpt |
-| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | S10 |
-| cells | the synthesized count by unit in the plan; the command allows 150,000 | 76,622 synthesized (69,735 without buffers and ties), 82,479 routed, 828 of them spare cells | S10 |
-| size | 24 SRAM macros and about 50,000 cells, about 31,700 um2 | 24 macros at 8 ways, 36,416 um2 of macros and cells (+15%); 4 ways about 23,400 um2 | S10, W1 |
-| coverage | 90% of lines and branches | 99.9%, 99.4% | S10 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S10 |
+| sustained updates on uniform LBAs | at least 700 per 1,000 cycles | 991 | S12, bench `test=workload` |
+| peak updates | 1,000 per 1,000 cycles | 1,000 | S12 |
+| host completion latency | at most 4 cycles | 3 | S12 |
+| map set write latency | at most 7 cycles | 7 | `tests/bank/run.sh` in R14's `make signoff` |
+| setup at SS, 1.176 ns | no negative slack | +23.8 ps | S12, extracted, both modes |
+| hold at SS, TT and FF | no negative slack | +5.5 ps worst (FF, function) | S12 |
+| static IR drop, VDD | at most 2% | VDD 1.37% (9.56 mV), VSS 1.35% (9.48 mV) | S12 |
+| sensor rail static IR drop | at most 2% on VDDS, 0.4 mA from two bumps | 0.49% (3.45 mV) | S12 |
+| a sensor reading reaches its register in simulation | shown in simulation | passes on the RTL and on the synthesized and final netlists | S12, bench `test=bus,sensor` (bench and gatesim) |
+| power | | 155.1 mW (workload, TT), 126.8 mW of it in the macros | S12 |
+| clock-pin slew at TT | at most 60 ps | 48.1 ps | S12 |
+| utilization | 52% | 50.11% at the floorplan, 53.33% routed | R14 floorplan.rpt, S12 |
+| outline | 1.5:1, long side east-west, die at most 71,160 um2 | 326.16 x 218.16 um, 71,155 um2 | S12, goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 28.06% | R14 final.rpt, and `make vt-share` on R14's final database in `make signoff` |
+| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | S12 |
+| cells | the synthesized count by unit in the plan; the command allows 150,000 | 76,466 synthesized (69,573 without buffers and ties), 82,504 routed, 826 of them spare cells | S12 |
+| size | 24 SRAM macros and about 50,000 cells, about 31,700 um2 | 24 macros at 8 ways, 36,397 um2 of macros and cells (+15%); 4 ways about 23,400 um2 | S12, W1 |
+| coverage | 90% of lines and branches | 99.9%, 99.4% | S12 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S12 |
 
 The sensor row rests on the bench run `test=bus,sensor`: the project's model
 of the sensor drives a 12-bit code 600 ps after each `sns_clk` edge, every
@@ -104,10 +104,12 @@ port and the register, not the internal capture register, and the gate-level
 runs are at zero delay; the capture on `sns_clk` is covered by STA.
 
 The DRC deck ran on 146 of the die's 726 windows, as the command draws them,
-and the 129,122 markers of the 19 rules that stock blocks break too are not
-judged (S10). `runs/release_run_r10.rst` gives the causes and fixes of
-release 1.1's last changes, `runs/closure.rst` those of release 1.0,
-`runs/runs.rst` every run, and `runs/signoff.csv` the figures of S10.
+and the 128,349 markers of the 19 rules that stock blocks break too are not
+judged (S12). `runs/release_run_r14.rst` records release 1.2's run,
+`runs/release_run_r12.rst` the two runs before it, `runs/release_run_r10.rst`
+the causes and fixes of release 1.1's last changes, `runs/closure.rst` those
+of release 1.0, `runs/runs.rst` every run, and `runs/signoff.csv` the
+figures of S12.
 
 ## RTL freeze
 
@@ -126,23 +128,19 @@ failing test.
 | die area | 71,155 um2 |
 | core, width x height | 321.84 x 213.84 um (2.16 um margin) |
 | core area | 68,822 um2 |
-| utilization at the floorplan (cells before scan, taps, macros) | 50.15% |
-| utilization at the end (cells, taps, macros, no fill) | 53.36% |
+| utilization at the floorplan (cells before scan, taps, macros) | 50.11% |
+| utilization at the end (cells, taps, macros, no fill) | 53.33% |
 
-The figures come from the floorplan stage's report and from sign-off S10 on
-run R11; the outline has not changed since run R2.
+The figures come from the floorplan stage's report and from sign-off S12 on
+run R14; the outline has not changed since run R2.
 
 ## Open
 
-- Release 1.2 has no signed-off database. Every ECO routing failure of R13
-  lies on a bus input at the west edge, beside the 19 hold buffers that the
-  fast session put on other bus inputs there, on nets that were not among
-  those to route. The window routing of trials X10 and X11, which holds
-  every other net fixed, routed R13's 58 nets with no marker in two rounds
-  (trial X15, 22 min), and the final stage on its database reported +23.8 ps
-  of setup at SS. It is now the ECO stage's routing; the single
-  `make signoff` from an empty folder at a release commit is still to be run
-  with it.
+- The ECO stage's hold repair still puts its buffers on bus inputs beside
+  their input buffers at the west edge (19 in R14), where R13's whole-die
+  routing broke untouched bus nets. The window routing leaves those nets
+  alone, but a hold repair that keeps its buffers off the port column has
+  not been tried.
 - The ECO stage's net split copies buffers only, and inverter copies have not
   been run since the split moved behind the start of the incremental global
   route. Its clock thresholds (50 ps at FF, 68 ps at SS) are the TT limit
@@ -166,19 +164,23 @@ run R11; the outline has not changed since run R2.
   high. Relocate requests at the limit and a toggling `miss_ready` there are
   not driven.
 - The ECO stage's window routing has run through make and a whole sign-off
-  in no run yet. As trials outside make it routed R9's 15 nets in
-  5 min 51 s at 5.3 GB, R7's 36 in 7 min 49 s (sign-off's routing check
-  passed on both final databases, runs X10 and X11,
-  `runs/eco_route_time.rst`) and R13's 58 in 22 min 4 s (X15). Every round
-  still costs its check session about 5 minutes at R13's size, and the stage
-  stops after four rounds with markers left.
+  once, in R14 (58 nets, two rounds, 13 min at 8 threads, 12.2 GB). Every
+  round costs its check session about 3 minutes whatever the count of nets,
+  and the stage stops after four rounds with markers left. The router's
+  checker reports false markers on single nets at its tiles' edges, so the
+  stage counts a checker marker only where it names a routed net and another
+  object; a true marker between a routed net and nothing else would be
+  missed by that filter, though sign-off's routing and DRC items still judge
+  the final layout.
 - The tree stage moves registers more than 30 um from their clock buffer, but
   hold buffers and legalization after it can push one just past the limit.
   In R9, R10 and R11 the ECO stage moved one such register
-  (`u_bank3/ram_write_data[74]`, 30.7 um).
-- Twelve of the 84 spare groups have no flop, because no `clk` register lies
-  within 25 um of them (north bank channels and both ends of the bus
-  channel), so the nearest spare flop can be up to 68.7 um from a logic
+  (`u_bank3/ram_write_data[74]`, 30.7 um), and in R14 two
+  (`u_bank0/word[38]` and `word[138]`, 36.4 and 36.9 um), each to a leaf
+  that is hardly nearer (36.2 and 36.8 um).
+- Fourteen of the 84 spare groups have no flop, because no `clk` register
+  lies within 25 um of them (north bank channels and both ends of the bus
+  channel, R14), so the nearest spare flop can be up to 68.7 um from a logic
   cell.
 - Setup at SS fell from +44.8 ps (S4) to +20.4 ps (S6) on a different path,
   and the VDD drop rose from 1.39% to 1.51%. `runs/drift.rst` traces both
@@ -246,12 +248,13 @@ simulation, the bank bench's set write latency, the SLVT share of the final
 database, the spare cell table, the project's scan shift and scan capture
 simulations, the command on the final database, the hand-off views and their
 read-back, on 8 threads and with 30 GB of memory in detailed routing. It
-stops at the first of these that fails. Release 1.0's run R7 took 2 h 51 min
-from an empty folder to the end of the read-back, and the same commit took
+stops at the first of these that fails. Release 1.2's run R14 took
+2 h 49 min from an empty folder to the end of the read-back (detailed route
+45 min, ECO routing 13 min, scan simulations 15 min, the command 16 min, the
+hand-off and read-back 49 min), with the release sign-off S13 beside the
+hand-off for 28 minutes. Release 1.0's run R7 took 2 h 51 min, and the same commit took
 5 h 50 min on another build machine. Release 1.1 took 3 h 36 min in two
-parts: R10 reached its routed database in 1 h 17 min from an empty folder,
-and R11 took 2 h 18 min from the ECO stage to the end of the read-back,
-while a CI run and the release sign-off shared the machine. A run is planned
+parts (R10 and R11). A run is planned
 to end within a session's six hours:
 
     make signoff
