@@ -63,7 +63,9 @@ ECO router peak
     die (:doc:`eco_route_time`).
 
 wall time
-    R14 shared the machine with little else (:doc:`release_run_r14`); its
-    detailed route took 45 min against R10's 48, and its ECO routing 13 min
-    against R11's 29 min 34 s. R11 also shared its last hour with a CI run
-    and the release sign-off. The share of each cause was not measured.
+    R14 is one run from an empty folder; it shared its first 50 minutes with
+    R15 and its hand-off with the release sign-off S13
+    (:doc:`release_run_r14`). Its detailed route took 45 min against R10's
+    48, and its ECO routing 13 min against R11's 29 min 34 s. R11 also shared
+    its last hour with a CI run and the release sign-off. The share of each
+    cause was not measured.

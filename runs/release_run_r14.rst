@@ -16,9 +16,11 @@ S14.
 Stages
 ------
 
-No other run shared the machine until the ECO stage, apart from R15's first
-minutes (below); from 17:56 to 18:00 R15's sign-off ran beside the detailed
-route, and from 19:11 the release sign-off S13 ran beside the hand-off.
+R15 (below) shared the machine from 17:10 to 17:59: its ECO stage, final
+stage, scan simulations and the start of its sign-off ran beside R14's
+synthesis, placement, tree, global route and the first half hour of its
+detailed route. A clock-figure reading of R15's database ran from 18:25 to
+18:35, and the release sign-off S13 from 19:11 beside R14's hand-off.
 
 ========================= ========== ============================================
 stage                     ended      figures
@@ -146,7 +148,11 @@ Before it started, the clone's ``runs/signoff.csv``, which S12's
 item compared R14's figures with release 1.1's (S10): all 24 lay within the
 record's tolerance (setup 23.8 against 25.6 ps, within 23.5 ps). S14 is the
 same command at the release commit, whose ``runs/signoff.csv`` holds S12's
-figures: @S14@
+figures. It ran in R14's clone, pulled to e4ad6e8, from 19:59 to 20:14
+(15 min 41 s at 8 jobs, 9.6 GB peak resident set), and every recorded
+figure equalled the measured one::
+
+    SIGNOFF PASS vam: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Run R15: the same back end in a copy of R13's folder
 ----------------------------------------------------

@@ -628,8 +628,8 @@ session (see :doc:`clock_tree` for the fast corner).
      - 82,504
      - :doc:`release_run_r14`
    * - S14
-     - release commit of 1.2, signoff run --release on R14's database, with S12's figures recorded
-     - release sign-off, @S14ROW@
+     - e4ad6e8 (release 1.2), signoff run --release on R14's database, with S12's figures recorded
+     - release sign-off, PASS (30 passed, 15 min 41 s at 8 jobs)
      - +23.8 (extracted)
      - 0
      - +5.5 (FF, function)

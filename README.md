@@ -18,17 +18,17 @@ unit's cells in a color of its own. Fill and decap cells are left out.
 
 ## Release 1.2
 
-**Status: signed off.** Release 1.2 is the commit that adds
-`runs/release_run_r14.rst`, with the RTL of 98fd07e and the flow of 2e726d0.
-Its database comes from R14, one `make signoff SIGNOFF_FLAGS=--record
-THREADS=8` from a fresh clone of 2e726d0 with an empty build folder, which
-ran on 2026-12-27 from 17:07 to 19:57 (2 h 49 min) and passed every step: the flow to GDS, the
-project's own target checks, both scan simulations, sign-off S12 (SIGNOFF
-PASS vam: 29 passed, the outline goal included), the hand-off and its
-read-back. The release sign-off (`signoff run --release`) on the same database
-passed as S13 at 2e726d0 and as S14 at the release commit
-(`runs/release_run_r14.rst`). `runs/release_1_2.rst` sets its figures beside release
-1.1's. Release 1.2 mends two faults of release 1.1's RTL, `make signoff`
+**Status: signed off.** Release 1.2 is commit e4ad6e8, which adds
+`runs/release_run_r14.rst`, with the RTL of 98fd07e and the flow of
+2e726d0. Its database comes from R14, one `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` from a fresh clone of 2e726d0 with an
+empty build folder, which ran on 2026-12-27 from 17:07 to 19:57 (2 h 49 min)
+and passed every step: the flow to GDS, the project's own target checks,
+both scan simulations, sign-off S12 (SIGNOFF PASS vam: 29 passed, the
+outline goal included), the hand-off and its read-back. The release
+sign-off (`signoff run --release`) on the same database passed as S13 at
+2e726d0 and as S14 at e4ad6e8 (`runs/release_run_r14.rst`).
+`runs/release_1_2.rst` sets its figures beside release 1.1's. Release 1.2 mends two faults of release 1.1's RTL, `make signoff`
 runs the project's own target checks as well, and the ECO stage's net split
 and routing are changed:
 
@@ -44,7 +44,10 @@ The RTL changed at 98fd07e, and the layout was built anew from it, not
 mended by an ECO. Two earlier runs at release 1.2's RTL stopped in the ECO
 stage (R12 on a split net without a global route, R13 on bus inputs that the
 whole-die routing left broken or marked, `runs/release_run_r12.rst`); the
-two ECO changes above are their mends, and R14 ran with both.
+two ECO changes above are their mends, and R14 ran with both. No ECO or
+metal-change script was applied to a signed-off database of release 1.1, so
+none is kept for it; the ECO stage's whole-die routing loop that R13 ran is
+`flow/eco.tcl` at 665756e.
 
 ## Release 1.1
 
