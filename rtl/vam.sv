@@ -150,6 +150,7 @@ module vam
   logic                    release_dec_valid;
   logic                    release_dec_ready;
   logic [11:0]             release_dec_seg;
+  logic [1:0]              release_dec_queued;
   logic                    release_cpl_valid;
   logic                    release_cpl_ready;
   logic [1:0]              release_cpl_kind;
@@ -459,6 +460,7 @@ module vam
     .release_dec_valid    (release_dec_valid),
     .release_dec_ready    (release_dec_ready),
     .release_dec_seg      (release_dec_seg),
+    .release_dec_queued   (release_dec_queued),
     .release_cpl_valid    (release_cpl_valid),
     .release_cpl_ready    (release_cpl_ready),
     .release_cpl_kind     (release_cpl_kind),
@@ -483,6 +485,7 @@ module vam
     .release_dec_valid  (release_dec_valid),
     .release_dec_ready  (release_dec_ready),
     .release_dec_seg    (release_dec_seg),
+    .release_dec_queued (release_dec_queued),
     .control_valid      (control_valid),
     .control_op         (control_op),
     .control_seg        (control_seg),

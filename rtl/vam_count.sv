@@ -13,6 +13,7 @@ module vam_count (
   input  logic             release_dec_valid,
   output logic             release_dec_ready,
   input  logic [11:0]      release_dec_seg,
+  input  logic [1:0]       release_dec_queued,
 
   input  logic             control_valid,
   input  logic [1:0]       control_op,
@@ -55,6 +56,10 @@ module vam_count (
   logic [SOURCES-1:0]       skid_valid_next;
   logic [SOURCES-1:0][11:0] skid_seg;
   logic [SOURCES-1:0]       take;
+  logic [SOURCES-1:0][2:0]  made;
+  logic [SOURCES-1:0][2:0]  owed;
+  logic [SOURCES-1:0]       owing;
+  logic [SOURCES-1:0]       eligible;
   logic [SOURCES-1:0]       pick;
   logic [2:0]               pick_index;
   logic [2:0]               round_robin;
@@ -63,7 +68,7 @@ module vam_count (
   logic [2:0]         control_kind;
   logic [11:0]        control_target;
   logic [15:0]        control_value;
-  logic [SOURCES-1:0] control_before;
+  logic               control_fresh;
   logic               control_ready;
   logic               clear_pending;
   logic [11:0]        clear_target;
@@ -136,19 +141,42 @@ module vam_count (
     end
   end
 
-  // control accesses wait for the decrements that arrived before them
-  assign control_ready = control_pending & ~(|(control_before & skid_valid));
+  // decrements made and not yet taken, wherever they wait
+  always_comb begin
+    for (int i = 0; i < SOURCES - 1; i++) begin
+      made[i] = 3'(skid_valid[i]) + 3'(bank_dec_valid[i]);
+    end
+    made[SOURCES-1] = 3'(skid_valid[SOURCES-1]) + 3'(release_dec_valid) + 3'(release_dec_queued);
+  end
+
+  // a control access waits for every decrement made before it, and the later ones wait behind it
+  // the count is taken in the cycle after the arrival, when every decrement made before it is visible
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      owed <= '0;
+    end else begin
+      for (int i = 0; i < SOURCES; i++) begin
+        owed[i] <= control_fresh ? made[i] - 3'(take[i]) : owed[i] - 3'(take[i] & owing[i]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      owing[i] = owed[i] != 3'd0;
+    end
+  end
+
+  assign control_ready = control_pending & ~control_fresh & ~(|owing);
+  assign eligible = (control_pending & ~control_fresh) ? skid_valid & owing : skid_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       control_pending <= 1'b0;
-      control_before <= '0;
-    end else if (control_valid) begin
-      control_pending <= 1'b1;
-      control_before <= skid_valid_next;
+      control_fresh <= 1'b0;
     end else begin
-      control_pending <= control_pending & ~fill_control;
-      control_before <= control_before & ~take;
+      control_pending <= control_valid | (control_pending & ~fill_control);
+      control_fresh <= control_valid;
     end
   end
 
@@ -191,7 +219,7 @@ module vam_count (
     pick = '0;
     pick_index = round_robin;
     for (int step = SOURCES - 1; step >= 0; step--) begin
-      if (skid_valid[(int'(round_robin) + step) % SOURCES]) begin
+      if (eligible[(int'(round_robin) + step) % SOURCES]) begin
         pick = '0;
         pick[(int'(round_robin) + step) % SOURCES] = 1'b1;
         pick_index = 3'((int'(round_robin) + step) % SOURCES);

@@ -46,6 +46,7 @@ module vam_south
   output logic                   release_dec_valid,
   input  logic                   release_dec_ready,
   output logic [11:0]            release_dec_seg,
+  output logic [1:0]             release_dec_queued,
 
   // release completion to the relocation completion buffer
   output logic                   release_cpl_valid,
@@ -266,24 +267,25 @@ module vam_south
 
   // releases
   vam_south_release u_release (
-    .clk       (clk),
-    .reset     (reset),
-    .init_busy (init_busy),
-    .rls_valid (rls_valid),
-    .rls_ready (rls_ready),
-    .rls_kind  (rls_kind),
-    .rls_tag   (rls_tag),
-    .rls_old   (rls_old),
-    .rls_new   (rls_new),
-    .dec_valid (release_dec_valid),
-    .dec_ready (release_dec_ready),
-    .dec_seg   (release_dec_seg),
-    .cpl_valid (release_cpl_valid),
-    .cpl_ready (release_cpl_ready),
-    .cpl_kind  (release_cpl_kind),
-    .cpl_tag   (release_cpl_tag),
-    .cpl_loc   (release_cpl_loc),
-    .busy      (release_busy)
+    .clk        (clk),
+    .reset      (reset),
+    .init_busy  (init_busy),
+    .rls_valid  (rls_valid),
+    .rls_ready  (rls_ready),
+    .rls_kind   (rls_kind),
+    .rls_tag    (rls_tag),
+    .rls_old    (rls_old),
+    .rls_new    (rls_new),
+    .dec_valid  (release_dec_valid),
+    .dec_ready  (release_dec_ready),
+    .dec_seg    (release_dec_seg),
+    .dec_queued (release_dec_queued),
+    .cpl_valid  (release_cpl_valid),
+    .cpl_ready  (release_cpl_ready),
+    .cpl_kind   (release_cpl_kind),
+    .cpl_tag    (release_cpl_tag),
+    .cpl_loc    (release_cpl_loc),
+    .busy       (release_busy)
   );
 
   // releases outstanding, counted from registered transfers

@@ -21,6 +21,7 @@ module vam_south_release
   output logic        dec_valid,
   input  logic        dec_ready,
   output logic [11:0] dec_seg,
+  output logic [1:0]  dec_queued,
 
   // relocation completion
   output logic        cpl_valid,
@@ -70,6 +71,10 @@ module vam_south_release
   assign cpl_free = !cpl_valid || cpl_ready;
   assign retire = head_valid && (!needs_dec || dec_free) && (!needs_cpl || cpl_free);
   assign next_count = count + 2'(push) - 2'(retire);
+
+  // decrements already made and still in the buffer
+  assign dec_queued = 2'(count != 2'd0 && entry[read_pointer].kind != RLS_UNMAPPED)
+                    + 2'(count == 2'd2 && entry[!read_pointer].kind != RLS_UNMAPPED);
 
   always_ff @(posedge clk) begin
     if (reset) begin
