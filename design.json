@@ -82,7 +82,8 @@
       "+test=reset +seed=2",
       "+test=flush",
       "+test=regs",
-      "+test=south"
+      "+test=south",
+      "+test=countwrite"
     ]
   },
   "spec": "doc/interface.rst",

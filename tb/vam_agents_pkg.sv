@@ -155,6 +155,8 @@ package vam_agents_pkg;
     bit done;
     bit lost;
     longint issue_cycle;
+    longint data_cycle;
+    longint response_offered_cycle;
     longint response_cycle;
 
     function new(bit write_access, bit [11:0] access_address, bit [31:0] write_data, bit [3:0] write_strobe);
@@ -168,6 +170,8 @@ package vam_agents_pkg;
       done = 0;
       lost = 0;
       issue_cycle = 0;
+      data_cycle = 0;
+      response_offered_cycle = 0;
       response_cycle = 0;
     endfunction
   endclass

@@ -311,6 +311,8 @@ module vam_tb;
   bit bus_script[$];
   bit gc_running;
   longint transfer_cycles_max;
+  int watched_segment;
+  longint watched_releases[$];
 
   // south transfers of directed cases, with what the map-paging block held at each lookup or relocate
   typedef struct {
@@ -442,6 +444,7 @@ module vam_tb;
     sensor_check_after = 0;
     gc_running = 0;
     transfer_cycles_max = 0;
+    watched_segment = -1;
     south_logging = 0;
     cycle = 0;
     failed = 0;
@@ -971,6 +974,9 @@ module vam_tb;
     if (paging.sample(rls_ready)) begin
       release_edge[paging.rls_current.tag] = cycle;
       releases_seen++;
+      if (paging.rls_current.kind == RLS_MAPPED && segment_of(paging.rls_current.old_location) == watched_segment) begin
+        watched_releases.push_back(cycle);
+      end
     end
   endfunction
 
@@ -1067,6 +1073,9 @@ module vam_tb;
       fail("axi_arready high while a read waits for its response");
     end
 
+    if (axi_bvalid && axi.write_current != null && axi.write_current.response_offered_cycle == 0) begin
+      axi.write_current.response_offered_cycle = cycle;
+    end
     if (b_transfer) begin
       if (axi.write_current == null || !axi.address_sent || !axi.data_sent) begin
         fail("write response with no write in flight");
@@ -1105,6 +1114,9 @@ module vam_tb;
       axi.wvalid = 0;
       axi.data_sent = 1;
       axi_write_data_busy = 1;
+      if (axi.write_current != null) begin
+        axi.write_current.data_cycle = cycle;
+      end
     end
     if (axi_arvalid && axi_arready) begin
       axi.arvalid = 0;
@@ -3578,6 +3590,172 @@ module vam_tb;
     final_check(20000);
   endtask
 
+  // COUNT_DAT writes while the written segment's releases arrive. Host writes of lbas mapped in segment S and
+  // relocations from their new pages in O to G alternate, and O, G and S share one count bank, so its queue
+  // takes an increment in every cycle, the side lane waits and the release path backs up behind it. Every
+  // release of S that transferred before the W beat was made before the write and must be overwritten, and
+  // every one that transferred once the response was offered must apply on top.
+  localparam int COUNT_WRITE_LBAS = 9000;
+  localparam int COUNT_WRITE_GROUP = 40;
+
+  bit count_write_running;
+  bit count_write_traffic;
+
+  task automatic count_write_feed(bit [31:0] lbas[$], int source, int open_segment);
+    int next;
+    bit [31:0] offered[$];
+    bit [31:0] written[$];
+    bit [31:0] lba;
+
+    next = 0;
+    while (count_write_running) begin
+      @(posedge clk);
+      while (offered.size() > 0 && segment_of(reference.map[offered[0]]) != source) begin
+        written.push_back(offered.pop_front());
+      end
+      if (!count_write_traffic) begin
+        continue;
+      end
+      if (host.items.size() < 2) begin
+        if (next >= lbas.size()) begin
+          fail($sformatf("bench: all %0d lbas of segment %0d written", lbas.size(), source));
+        end
+        push_host(lbas[next]);
+        offered.push_back(lbas[next]);
+        next++;
+      end
+      if (relocation.items.size() < 2 && written.size() > 0) begin
+        lba = written.pop_front();
+        if (segment_of(reference.map[lba]) != open_segment) begin
+          fail($sformatf("bench: lba %h written to %h, outside segment %0d", lba, reference.map[lba], open_segment));
+        end
+        push_relocation(lba, reference.map[lba], next_gc_location(), 8'($urandom));
+      end
+    end
+  endtask
+
+  function automatic int releases_from(longint first_edge);
+    int releases;
+    releases = 0;
+    foreach (watched_releases[i]) begin
+      if (watched_releases[i] >= first_edge) begin
+        releases++;
+      end
+    end
+    return releases;
+  endfunction
+
+  task automatic test_countwrite();
+    int bank;
+    int open_segment;
+    int spare_segment;
+    int destination;
+    int source;
+    bit [31:0] lbas[$];
+    int rounds;
+    int written_count;
+    int extra_cycles;
+    longint started;
+    axi_operation write;
+    bit [31:0] data;
+    int value;
+    int applied;
+    int at_beat;
+    int after_response;
+
+    set_all_ready();
+    victim_pattern.set_never();
+    paging.delay_min = 0;
+    paging.delay_max = 3;
+    supply.fresh = 0;
+    wait_core_reset_done();
+    wait_init();
+
+    // four segments of one count bank, S restored as after a core reset
+    bank = random_range(0, 7);
+    open_segment = 8 * COUNT_WRITE_GROUP + bank;
+    spare_segment = 8 * (COUNT_WRITE_GROUP + 1) + bank;
+    destination = 8 * (COUNT_WRITE_GROUP + 2) + bank;
+    source = 8 * (COUNT_WRITE_GROUP + 3) + bank;
+    for (int page = 0; page < COUNT_WRITE_LBAS; page++) begin
+      lbas.push_back(fresh_lba());
+      preload(lbas[page], location_for(source, page));
+    end
+    restore_preloaded(source, source);
+
+    // the count of S is written over while its releases are in flight, so it no longer follows its residents
+    census_exempt[source] = 1;
+
+    supply.pool.push_back(open_segment);
+    supply.pool.push_back(spare_segment);
+    while (reference.allocator.held() < 2) begin
+      @(posedge clk);
+    end
+    set_intake(1);
+    write_register(REG_COUNT_SEG, source);
+
+    gc_segment = destination;
+    gc_page = 0;
+    watched_segment = source;
+    count_write_running = 1;
+    fork
+      count_write_feed(lbas, source, open_segment);
+    join_none
+
+    rounds = random_range(4, 8);
+    for (int round = 0; round < rounds; round++) begin
+      written_count = random_range(6000, 8000);
+      extra_cycles = random_range(0, 100);
+      watched_releases.delete();
+      count_write_traffic = 1;
+      wait_cycles(random_range(20, 200));
+
+      // the write goes out on the axi edge after one that took a release of S and left rls_ready low
+      started = cycle;
+      do begin
+        @(negedge clk);
+        if (cycle - started > 5000) begin
+          fail($sformatf("no release of segment %0d transferred with rls_ready low after it in %0d cycles", source,
+                         cycle - started));
+        end
+      end while (!(axi_clk && !rls_ready && watched_releases.size() > 0 && watched_releases[$] == cycle));
+      write = new(1, REG_COUNT_DAT, {16'b0, 1'b1, 15'(written_count)}, 4'hF);
+      write.order = 0;
+      axi.submit(write);
+      while (!write.done) begin
+        @(posedge clk);
+      end
+      if (write.lost || write.response != OKAY) begin
+        fail($sformatf("COUNT_DAT write of %0d answered %0d lost %0d", written_count, write.response, write.lost));
+      end
+      wait_cycles(extra_cycles);
+
+      // every release back and every update applied
+      count_write_traffic = 0;
+      wait_quiet(4000);
+      wait_idle_status(1000);
+      read_register(REG_COUNT_DAT, data);
+      value = int'(data[14:0]);
+      applied = written_count - value;
+      at_beat = releases_from(write.data_cycle);
+      after_response = releases_from(write.response_offered_cycle);
+      $display("countwrite round %0d: segment %0d written %0d at W beat edge %0d, response offered at edge %0d, %0d more cycles; releases of the segment at or after the W beat %0d, at or after the response %0d; COUNT_DAT reads %0d (%0d applied)",
+               round, source, written_count, write.data_cycle, write.response_offered_cycle, extra_cycles, at_beat,
+               after_response, value, applied);
+      if (!data[15] || applied < after_response || applied > at_beat) begin
+        fail($sformatf("COUNT_DAT of segment %0d reads count %0d closed %0d after a write of %0d, so %0d decrements applied on top of it, expected %0d to %0d: %0d releases of the segment transferred at or after the W beat (edge %0d), %0d at or after the response was first offered (edge %0d)",
+                       source, value, data[15], written_count, applied, after_response, at_beat, at_beat,
+                       write.data_cycle, after_response, write.response_offered_cycle));
+      end
+      reference.write_count(source, 1, value);
+    end
+
+    count_write_running = 0;
+    watched_segment = -1;
+    gc_segment = -1;
+    final_check(40000);
+  endtask
+
   // sensor readings
 
   task automatic enable_sensor(bit mode);
@@ -3703,6 +3881,7 @@ module vam_tb;
       "regs": test_regs();
       "sensor": test_sensor();
       "south": test_south();
+      "countwrite": test_countwrite();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
