@@ -1,4 +1,5 @@
-.PHONY: fourstate north-paths vt-share checks-selftest fourstate-selftest north-paths-selftest vt-share-selftest
+.PHONY: fourstate north-paths vt-share checks-selftest fourstate-selftest north-paths-selftest vt-share-selftest \
+	count-order count-order-fault
 
 CHECKS_DIR = build/checks
 CHECKS_FLOW_DIR = $(or $(FLOW_DIR),build/flow)
@@ -83,3 +84,16 @@ vt-share-selftest:
 
 checks-selftest: fourstate-selftest north-paths-selftest vt-share-selftest
 	@echo "checks-selftest: every faulty case failed as expected"
+
+# count store accesses against decrements from all five sources; the store that waits only
+# for its skids must fail in a round of a map bank and in a round of the release path
+COUNT_ORDER_SEED ?= 1
+count-order:
+	tests/count/run.sh +seed=$(COUNT_ORDER_SEED)
+
+count-order-fault:
+	@mkdir -p $(CHECKS_SELFTEST)
+	$(call checks_expect_failure,count_skid_only,COUNT_STORE=tests/cases/count_skid_only.sv \
+		tests/count/run.sh +seed=$(COUNT_ORDER_SEED),^FAIL .*decrements of S from bank [0-3]: write of)
+	@grep -q '^FAIL .*decrements of S from the release path: write of' $(CHECKS_SELFTEST)/count_skid_only.log \
+		|| { echo "count_skid_only: failed without a release path round"; exit 1; }

@@ -28,6 +28,8 @@ step signoff-function signoff run signoff/vam.toml --only lock,design,bench,cove
 # own tests of the RTL
 step macro-models tests/macro_models/run.sh
 step bank-latency tests/bank/run.sh
+step count-order make --no-print-directory count-order
+step count-order-fault make --no-print-directory count-order-fault
 step fourstate make --no-print-directory fourstate
 step checks-selftest make --no-print-directory checks-selftest
 
