@@ -81,8 +81,7 @@
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=flush",
-      "+test=regs",
-      "+test=south",
+      "+test=regs,south",
       "+test=countwrite"
     ]
   },
