@@ -42,6 +42,7 @@ module vam_south_release
 
   release_t       entry [2];
   release_t       head;
+  release_t       behind;
   logic           write_pointer;
   logic           read_pointer;
   logic [1:0]     count;
@@ -64,6 +65,7 @@ module vam_south_release
   end
 
   assign head = entry[read_pointer];
+  assign behind = entry[!read_pointer];
   assign head_valid = count != 2'd0;
   assign needs_dec = head.kind != RLS_UNMAPPED;
   assign needs_cpl = head.kind == RLS_RELOCATED || head.kind == RLS_DROPPED;
@@ -73,8 +75,7 @@ module vam_south_release
   assign next_count = count + 2'(push) - 2'(retire);
 
   // decrements already made and still in the buffer
-  assign dec_queued = 2'(count != 2'd0 && entry[read_pointer].kind != RLS_UNMAPPED)
-                    + 2'(count == 2'd2 && entry[!read_pointer].kind != RLS_UNMAPPED);
+  assign dec_queued = 2'(head_valid && needs_dec) + 2'(count == 2'd2 && behind.kind != RLS_UNMAPPED);
 
   always_ff @(posedge clk) begin
     if (reset) begin
