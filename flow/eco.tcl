@@ -153,7 +153,7 @@ foreach net $unrouted {
 }
 set to_route $routed
 set kept {}
-set max_rounds 4
+set max_rounds 6
 for {set round 1} {1} {incr round} {
   write_db $round_db
   write_lines $net_file $to_route
