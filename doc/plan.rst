@@ -187,6 +187,17 @@ decrements from the map banks and the releases. Because every increment is
 made at acceptance, a decrement always reaches a segment after the increment
 that it pairs with, whatever order the releases return in.
 
+Decrements reach the banks through one side lane, from five sources: the
+four map banks and the release path. Each source holds a decrement in its
+own register, the release path also in its two-entry buffer, and the count
+store holds one more in a skid register for each. A register access (a
+COUNT_DAT read or write, or CLOSE) takes the same lane. In the cycle after
+it arrives, the store counts for each source the decrements that are made
+and not yet in the lane. While the access waits, only those are taken from
+the skids, and the access enters the lane once the last of them has. So
+every decrement made before the access is applied before it, and every later
+one after it.
+
 The victim picker gives each count bank its own scan address and running
 minimum, advanced in that bank's own idle read slots, so that a bank that is
 busy with updates does not hold back the reads of the others. When all eight
