@@ -10,12 +10,12 @@ register stage. What happens at the ports and registers is specified in the
 interface document (Yotei-VAM interface), and the structure and its margins
 in the design plan (Yotei-VAM design plan).
 
-Every figure names the run that made it. Run R14 is the routed database of
-release 1.2, which sign-off S12 judged. Its pin, bump and sensor positions
-are those of release 1.0's run R6: R14's DEF gives the pin counts, layers and
+Every figure names the run that made it. Run R18 is the routed database of
+release 1.3, which sign-off S16 judged. Its pin, bump and sensor positions
+are those of release 1.0's run R6: R18's DEF gives the pin counts, layers and
 spans of the table below, the sensor's place and the bump sites of
 ``pdn_sources.rpt`` are the floorplan and grid scripts' own, and neither
-script has changed since R6. The clock figures were read from R14's final
+script has changed since R6. The clock figures were read from R18's final
 database and its extracted parasitics by ``make clock-figures``
 (``tests/clock_figures/run.sh``), one corner in each OpenSTA session.
 
@@ -24,11 +24,11 @@ Outline and pins
 
 The block is a rectangle of 326.16 x 218.16 um (71,155 um2) with its origin at
 the lower left corner, and the core sits 2.16 um inside the die on every side
-(run R14). The long side runs east-west. Signals inside the block are routed
+(run R18). The long side runs east-west. Signals inside the block are routed
 on M2 to M7, and M8 and M9 carry only the power mesh, so the top routes no
 signal over the block.
 
-Signal pins are placed by edge and interface (run R14). The positions are in
+Signal pins are placed by edge and interface (run R18). The positions are in
 block coordinates, along the edge. The abstract LEF holds every pin with its
 shape.
 
@@ -104,7 +104,7 @@ M8 and M9 are covered by alternating ``VDD`` and ``VSS`` straps, 1.4 um wide
 with a pair every 5.0 um (M9 vertical, M8 horizontal). ``VDD`` straps on M9
 are centered at x = 3.053 um and every 5.0 um after it, and ``VSS`` straps
 2.5 um from them. The top connects to the M9 straps only, through bump pads
-of 16 um on a lattice of 50 um for each net (run R14):
+of 16 um on a lattice of 50 um for each net (run R18):
 
 ========= =========================================== ======
 net       bump centers (um)                           bumps
@@ -133,17 +133,18 @@ block's figure counts from the bump pads inward, and the top keeps the rest
 of the 2% for the package, the bumps and any redistribution above M9:
 
 ========== ==================== ======================
-net        block, run R14 / S12 left for the top
+net        block, run R18 / S16 left for the top
 ========== ==================== ======================
-``VDD``    1.37% (9.56 mV)      0.63% (4.44 mV)
-``VSS``    1.35% (9.48 mV)      0.65% (4.52 mV)
+``VDD``    1.92% (13.43 mV)     0.08% (0.57 mV)
+``VSS``    1.33% (9.34 mV)      0.67% (4.66 mV)
 ``VDDS``   0.49% (3.45 mV)      1.51% (10.55 mV)
 ========== ==================== ======================
 
 The block's drop was computed at 155.1 mW (the workload run at TT, sign-off
-S12), of which 126.8 mW are in the SRAM macros. Release 1.1 (S10) read 1.34%
-on ``VDD`` and 1.24% on ``VSS``, release 1.0 (S6) 1.51% and 1.13%. The share left for the top
-follows the block's figure of the run that is handed off.
+S16), of which 126.8 mW are in the SRAM macros. Release 1.2 (S12) read 1.37%
+on ``VDD`` and 1.35% on ``VSS``, release 1.1 (S10) 1.34% and 1.24%, release
+1.0 (S6) 1.51% and 1.13%. The share left for the top follows the block's
+figure of the run that is handed off.
 
 Clocks
 ------
@@ -161,29 +162,31 @@ the clock port, taken midway between the early and the late arrival under the
 5% derate of the mode's constraints. The sinks are the register clock pins and
 the macro clock pins of each tree. The clock gate of the bus stage and the
 divider's top bit, which is the root of ``sns_clk``, are left out. Skew is the
-latest sink less the earliest. Run R14, function mode:
+latest sink less the earliest. Run R18, function mode:
 
 =========== ====== ====== ======== ======== ======== ======
 clock       corner sinks  min (ps) mean     max      skew
 =========== ====== ====== ======== ======== ======== ======
-``clk``     SS     12,125 334.1    366.1    407.0    72.9
-``clk``     FF     12,125 185.4    215.5    260.8    75.4
-``axi_clk`` SS     108    402.3    405.5    409.5    7.3
-``axi_clk`` FF     108    234.1    236.8    240.6    6.5
-``sns_clk`` SS     19     590.7    592.9    593.3    2.6
-``sns_clk`` FF     19     331.0    332.5    332.8    1.8
+``clk``     SS     12,138 348.3    373.6    414.0    65.6
+``clk``     FF     12,138 196.3    218.9    265.8    69.6
+``axi_clk`` SS     108    426.4    428.8    430.2    3.7
+``axi_clk`` FF     108    248.4    250.2    251.5    3.1
+``sns_clk`` SS     19     615.1    618.3    619.8    4.7
+``sns_clk`` FF     19     342.9    345.1    346.2    3.3
 =========== ====== ====== ======== ======== ======== ======
 
-The ``clk`` sinks are 12,093 registers, 70 of them spare flops, and the clock
+The ``clk`` sinks are 12,106 registers, 72 of them spare flops, and the clock
 pins of the 24 SRAM macros (32 pins). The ``sns_clk`` sinks are the 18 sensor
 registers and the sensor's clock pin, and their insertion delay includes the
 ``clk`` tree up to the divider. In scan shift the ``clk`` tree also takes the
-sensor domain through the test clock mux (12,145 sinks). Its mean is 366.3 ps
-at SS and 215.6 ps at FF, and its latest sinks are the sensor registers at
-478.2 ps (SS) and 276.3 ps (FF). ``axi_clk`` reads the same in both modes.
-Release 1.1's run R11 had 12,127 ``clk`` sinks with a mean of 373.5 ps at SS
-and 219.1 ps at FF and a skew of 65.4 and 79.0 ps, and release 1.0's run R6
-12,055 sinks with a mean of 372.0 and 218.6 ps and a skew of 83.4 and 84.2 ps.
+sensor domain through the test clock mux (12,158 sinks). Its mean is 373.8 ps
+at SS and 219.0 ps at FF, and its latest sinks are the sensor registers at
+484.3 ps (SS) and 279.9 ps (FF). ``axi_clk`` reads the same in both modes.
+Release 1.2's run R14 had 12,125 ``clk`` sinks with a mean of 366.1 ps at SS
+and 215.5 ps at FF and a skew of 72.9 and 75.4 ps, release 1.1's run R11
+12,127 sinks with a mean of 373.5 and 219.1 ps and a skew of 65.4 and
+79.0 ps, and release 1.0's run R6 12,055 sinks with a mean of 372.0 and
+218.6 ps and a skew of 83.4 and 84.2 ps.
 
 The flow and ``make clock-figures`` read clock gate views in which the rising
 edge passes with ``scan_en`` at 1, so the shift figures include the 288 bus
@@ -196,20 +199,20 @@ The two trees meet in the register block. A crossing pair is an ``axi_clk``
 register and a ``clk`` register joined by logic in either direction. The
 phase of a pair is the ``clk`` arrival at its ``clk`` register less the
 ``axi_clk`` arrival at its ``axi_clk`` register, both from aligned port edges.
-Run R14, function mode:
+Run R18, function mode:
 
 ========================== ====== ====== ======== ======== ======== ======== ========
 direction                  corner pairs  min (ps) mean     max      setup    hold
                                                                     slack    slack
 ========================== ====== ====== ======== ======== ======== ======== ========
-``axi_clk`` to ``clk``     SS     2,681  -54.0    -41.0    -31.3    +241.2   +129.7
-``axi_clk`` to ``clk``     FF     2,681  -31.6    -23.1    -14.9    +633.6   +62.0
-``clk`` to ``axi_clk``     SS     73     -49.0    -38.3    -32.5    +719.9   +73.9
-``clk`` to ``axi_clk``     FF     73     -27.3    -21.7    -16.1    +915.3   +30.4
+``axi_clk`` to ``clk``     SS     2,681  -55.8    -48.6    -43.5    +182.2   +133.9
+``axi_clk`` to ``clk``     FF     2,681  -32.6    -29.5    -25.6    +590.8   +71.5
+``clk`` to ``axi_clk``     SS     73     -50.4    -47.0    -44.1    +641.5   +62.7
+``clk`` to ``axi_clk``     FF     73     -31.7    -28.5    -24.4    +856.8   +22.6
 ========================== ====== ====== ======== ======== ======== ======== ========
 
-``axi_clk`` therefore reaches the crossing registers about 41 ps (SS) and
-23 ps (FF) after ``clk``. The slack columns are the worst of the paths between
+``axi_clk`` therefore reaches the crossing registers about 49 ps (SS) and
+30 ps (FF) after ``clk``. The slack columns are the worst of the paths between
 the crossing registers, with the specification's uncertainty and derate
 already taken.
 
@@ -222,13 +225,13 @@ allow:
 =========== ============================= =============================
 corner      ``axi_clk`` early by at most  ``axi_clk`` late by at most
 =========== ============================= =============================
-SS          129.7 ps                      73.9 ps
-FF          62.0 ps                       30.4 ps
+SS          133.9 ps                      62.7 ps
+FF          71.5 ps                       22.6 ps
 =========== ============================= =============================
 
-The top must keep the ``axi_clk`` port edge within 62.0 ps before and 30.4 ps
-after the ``clk`` port edge (run R14; release 1.1 allowed 67.9 and 36.3 ps,
-release 1.0 62.6 and 35.2 ps).
+The top must keep the ``axi_clk`` port edge within 71.5 ps before and 22.6 ps
+after the ``clk`` port edge (run R18; release 1.2 allowed 62.0 and 30.4 ps,
+release 1.1 67.9 and 36.3 ps, release 1.0 62.6 and 35.2 ps).
 In scan shift the hold side is the same and setup has nearly the whole 10 ns
 period.
 
@@ -277,32 +280,32 @@ placement, and chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 ===== =========== ===========
 chain clock       length
 ===== =========== ===========
-0     ``clk``     1,737
-1     ``clk``     1,735
-2     ``clk``     1,725
-3     ``clk``     1,725
-4     ``clk``     1,726
-5     ``clk``     1,732
-6     ``clk``     1,732
+0     ``clk``     1,736
+1     ``clk``     1,738
+2     ``clk``     1,726
+3     ``clk``     1,727
+4     ``clk``     1,728
+5     ``clk``     1,731
+6     ``clk``     1,739
 7     ``axi_clk`` 108
 ===== =========== ===========
 
-The lengths are those of run R14: 12,150 registers and 70 spare flops, each
-spare chained after its nearest ``clk`` register (release 1.1's run R11 had
-72 spare flops, and release 1.0 had 1,721 on each of chains 0 to 5 and 1,716
-on chain 6). The sensor registers are
-on the ``clk`` chains and shift through the test clock mux. In scan shift both
-clock ports carry a 100 MHz test clock with ``test_mode`` and ``scan_en`` held
-at 1, and every port has 3,000 ps outside of the 10 ns period. In function
-both test inputs are held at 0.
+The lengths are those of run R18: 12,161 registers and 72 spare flops, each
+spare chained after its nearest ``clk`` register (release 1.2's run R14 had
+12,150 registers and 70 spare flops, release 1.1's run R11 12,150 and 72, and
+release 1.0 had 1,721 on each of chains 0 to 5 and 1,716 on chain 6). The
+sensor registers are on the ``clk`` chains and shift through the test clock
+mux. In scan shift both clock ports carry a 100 MHz test clock with
+``test_mode`` and ``scan_en`` held at 1, and every port has 3,000 ps outside
+of the 10 ns period. In function both test inputs are held at 0.
 
 Port budgets
 ------------
 
 The port delays are counted from the mean clock arrival at the block's
 registers, so each budget holds when the top clocks its register at the other
-end of the path at the block's mean insertion delay (``clk`` 366.1 ps at SS
-and 215.5 ps at FF, ``axi_clk`` 405.5 ps and 236.8 ps, run R14). A top register
+end of the path at the block's mean insertion delay (``clk`` 373.6 ps at SS
+and 218.9 ps at FF, ``axi_clk`` 428.8 ps and 250.2 ps, run R18). A top register
 clocked later than that takes the difference out of the budget. With 35 ps of
 setup uncertainty the function mode leaves:
 
@@ -337,7 +340,7 @@ enabled by ``bus_in_valid``. Both ends have 650 ps outside.
 Sensor keep-out
 ---------------
 
-The sensor (8.046 x 12.150 um) is placed at (159.030, 103.008) um (run R14),
+The sensor (8.046 x 12.150 um) is placed at (159.030, 103.008) um (run R18),
 so its center is at (163.053, 109.083) um, within 0.03 um of the center of
 the outline. No cell lies within 5 um of it, in the box from (154.030, 98.008)
 to (172.076, 120.158) um. Its view obstructs M1 to M5 over the macro, so no
@@ -350,7 +353,7 @@ Spare cells
 
 The flow places groups of spare cells over the standard-cell area, so that a
 late fix can be made in the metal layers alone. Release 1.0's database holds
-none. The figures below come from the final database of run R14. Every group
+none. The figures below come from the final database of run R18. Every group
 is one row of ten RVT cells, 4.806 um wide:
 
 ====== ======================= ==========================================
@@ -375,13 +378,14 @@ group lies on a tap column, within 2 um of a macro, in the blockages between
 back-to-back macros or in the sensor's 5 um halo, so the 12 squares over
 macros have none. A group is named by its square, and its cells are
 ``spare_COLUMN_ROW_KIND`` (column 0 to 11 from the west, row 0 to 7 from the
-south). R14 has 84 groups with 826 cells (103.9 um2, 0.90% of the standard
-cell area). The 14 groups at both ends of the
-bus channel (columns 0, 1, 10 and 11 of row 3, columns 0 and 11 of row 4) and
-in the channels of the north map banks (rows 6 and 7) have no flop, because
-no ``clk`` register lies within 25 um of them, so R14 has 70 spare flops
-(release 1.1's R11 had 72; the RTL change of release 1.2 moved the placement,
-and groups 1_3 and 10_3 lost their last register within reach).
+south). R18 has 84 groups with 828 cells (104.6 um2, 0.90% of the standard
+cell area). The 12 groups at both ends of the bus channel (columns 0, 10 and
+11 of row 3, columns 0 and 11 of row 4) and in the channels of the north map
+banks (column 0 of row 6, columns 0, 2, 3, 8, 9 and 11 of row 7) have no
+flop, because no ``clk`` register lies within 25 um of them, so R18 has 72
+spare flops. Release 1.2's R14 had 70, because the placement of its RTL also
+left groups 1_3 and 11_6 without a register within reach, and release 1.1's
+R11 had 72.
 
 Every spare cell is placed FIXED. The logic inputs of a group are tied low
 through the group's tie cell, and the gates' outputs are left open. The gates
@@ -390,9 +394,9 @@ uses them. Each spare flop has its clock pin on the ``clk`` tree like the
 registers around it, its ``SE`` on ``scan_en`` and its ``D`` tied low, and
 its ``QN`` drives the next scan input of its chain through a ``BUFx2`` of its
 own (``chain_buffer_spare_COLUMN_ROW_flop``) over a net marked do-not-touch.
-On R14's final database the spare flops' clock pins lay a median 6.7 um and
-at most 44.9 um from the clock buffer that drives them (R11: 5.5 and
-34.4 um).
+On R18's final database the spare flops' clock pins lay a median 5.8 um and
+at most 50.1 um from the clock buffer that drives them (R14: 6.7 and
+44.9 um, R11: 5.5 and 34.4 um).
 
 ``make spares`` reads the final database in ``FLOW_DIR`` and writes
 ``build/flow/reports/spares.tsv``, one line for every spare cell with its
@@ -402,7 +406,7 @@ not FIXED, a gate that is not marked or that drives a net, a group that lacks
 one of its gates and a flop that is not clocked by ``clk`` or not on a chain.
 It also gives the largest Manhattan distance from a logic cell's center to the
 nearest spare of each kind. On the same database every logic cell lay within
-28.1 um of a spare gate of every kind and within 68.7 um of a spare flop.
+28.4 um of a spare gate of every kind and within 66.7 um of a spare flop.
 
 A metal-only change takes the spares nearest to the logic that it changes.
 For a gate, the inputs that it needs are taken off the group's tie net and
@@ -471,8 +475,9 @@ The timing models are written without the constraints' input driver and
 output load, so the top adds its own. The function models hold ``test_mode``
 and ``scan_en`` at 0. The shift models hold ``test_mode`` at 1 and leave
 ``scan_en`` free, because they alone carry the setup and hold of ``scan_en``
-at its 12,150 register pins, which the constraints of both modes hold
-constant. Left free, ``scan_en`` can only add paths to the shift timing.
+at its 12,233 scan register pins (72 of them spare flops), which the
+constraints of both modes hold constant. Left free, ``scan_en`` can only add
+paths to the shift timing.
 
 Each mode and corner has a late and an early model with the same arcs. The
 top reads both into the same corner, the late one for setup and the early one
@@ -508,7 +513,7 @@ place and on the layer of the routed DEF's pin, and the LEF outline must equal
 the die. Each port's figure in each model is compared with the flat timing of
 the block in that mode at that corner, and the comparison is one-sided. A
 model may be pessimistic by up to 2% or 5 ps, but optimistic by 0.5 ps at
-most, against the block's hold margin of 5.5 ps (S12, FF). Setup, hold and the
+most, against the block's hold margin of 5.3 ps (S16, FF). Setup, hold and the
 late clock-to-output figure must therefore not be more than 0.5 ps below the
 flat figure, and the early clock-to-output figure not more than 0.5 ps above
 it. The hand-off SDC of each mode must give the worst setup and hold slack
@@ -540,21 +545,20 @@ hand-off model, which must not be optimistic against it by more than 0.5 ps,
 and every figure of the hand-off model must be in it, apart from those of
 ``scan_en`` itself.
 
-On release 1.2's database (run R14, 8 threads, within its ``make signoff``)
+On release 1.3's database (run R18, 8 threads, within its ``make signoff``)
 ``make handoff`` and ``make check-views`` passed with no failure. The LEF's
 1,156 signal pins matched the DEF. The 3,404 port figures of each function
 model and the 3,412 of each shift model, late and early, lay within
 0.001 ps of the flat timing on either side at SS, TT and FF. The top-level
 runs compared 576 paths, and the top's register load added 0.7 to 1.7 ps at
 the outputs. With it, no path was optimistic by more than 0.03 ps (the
-largest, 0.028 ps, an early clock-to-output figure of ``miss_valid`` at SS).
-The shift models with ``scan_en`` held at 1 had 3,404 figures at each
-corner, each within 0.001 ps of the hand-off model's apart from one hold
-figure at FF (``host_valid``) that lay 0.008 ps below it, so the hand-off
-model is the more pessimistic there. The hand-off SDC gave the same worst
-setup and hold slack as the mode's own in both modes at every corner, and
-every port slack within 0.0005 ps. Release 1.1's database (run R11) passed
-the same read-back.
+largest, 0.030 ps, an early clock-to-output figure of ``bus_out_data[156]``
+at TT). The shift models with ``scan_en`` held at 1 had 3,404 figures at
+each corner, each within 0.001 ps of the hand-off model's. The hand-off SDC
+gave the worst setup and hold slack of the mode's own within 0.001 ps in
+both modes at every corner, and every port slack within 0.001 ps. Release
+1.2's database (run R14) and release 1.1's (run R11) passed the same
+read-back.
 
 The early models were first read back on release 1.0's database (run V2),
 where ``make handoff`` and ``make check-views`` passed in the same way. The

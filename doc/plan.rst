@@ -497,31 +497,34 @@ tree, and 12,222 registers on the chains. The 12 flops removed sat in the
 channels of the north map banks and at both ends of the bus channel.
 Release 1.1's run R11 placed the same groups and flops. Release 1.2's run
 R14 placed the same 84 groups, and its scan stage removed two more flops,
-those of groups 1_3 and 10_3 in the bus channel, since the placement of
-release 1.2's RTL left no ``clk`` register within 25 um of them; so R14 has
-70 spare flops and 826 spare cells (103.9 um2, 0.90%). The ECO stage's
-repairs left every spare alone (``make spares`` stops otherwise).
-``make spares`` gave the largest distance from a logic cell to the nearest
-spare of each kind:
+since the placement of release 1.2's RTL left no ``clk`` register within
+25 um of them, so R14 had 70 spare flops and 826 spare cells (103.9 um2,
+0.90%). Release 1.3's run R18 placed the same 84 groups and removed 12
+flops, as R11 did. Groups 1_3 and 11_6, which had no flop in R14, have one
+again, so R18 has 72 spare flops and 828 spare cells (104.6 um2, 0.90%).
+The ECO stage's repairs left every spare alone (``make spares`` stops
+otherwise). ``make spares`` gave the largest distance from a logic cell to
+the nearest spare of each kind:
 
 ====== ============ ============ ====== ============
-kind   R11 cells    R11 largest  R14    R14 largest
+kind   R14 cells    R14 largest  R18    R18 largest
                     um           cells  um
 ====== ============ ============ ====== ============
-tie    84           28.1         84     28.08
-inv    84           27.9         84     27.89
-buf    84           27.7         84     27.65
-nand2  84           27.4         84     27.35
-nor2   84           27.0         84     27.03
-aoi22  84           26.8         84     26.76
-oai22  84           26.8         84     26.76
-mux2   84           26.7         84     26.73
-xor2   84           27.2         84     26.78
-flop   72           68.7         70     68.74
+tie    84           28.08        84     28.35
+inv    84           27.89        84     28.16
+buf    84           27.65        84     27.92
+nand2  84           27.35        84     27.62
+nor2   84           27.03        84     27.30
+aoi22  84           26.76        84     26.86
+oai22  84           26.76        84     26.65
+mux2   84           26.73        84     26.68
+xor2   84           26.78        84     27.11
+flop   70           68.74        72     66.74
 ====== ============ ============ ====== ============
 
-On R14's final database the spare flops' clock pins lay a median 6.7 um and
-at most 44.9 um from the buffer that drives them (R11: 5.5 and 34.4 um). On T2's tree database the
+On R18's final database the spare flops' clock pins lay a median 5.8 um and
+at most 50.1 um from the buffer that drives them (R14: 6.7 and 44.9 um, R11:
+5.5 and 34.4 um). On T2's tree database the
 largest was 37.2 um, with 71 of them on leaf nets and at most 33.3 ps of slew
 at TT on placement parasitics.
 

@@ -638,3 +638,69 @@ session (see :doc:`clock_tree` for the fast corner).
      - 53.33%
      - 82,504
      - :doc:`release_run_r14`
+   * - R16
+     - f3e2203, make signoff SIGNOFF_FLAGS=--record THREADS=8 from a fresh clone and an empty folder
+     - GDS in 1 h 36 min, then stopped in the four-state reset simulation (Icarus could not elaborate the release unit)
+     - +8.8 (final stage)
+     - 0
+     - 
+     - 
+     - route 0 (44 min); ECO window routing 44, 4, 2, then 0 markers
+     - 53.34%
+     - 82,439
+     - :doc:`release_run_r16`
+   * - S15
+     - b97ad75, sign-off of R16's database (f3e2203's netlist)
+     - whole sign-off, FAIL on the record alone (29 passed, 28 min at 4 jobs): three bench figures moved by the count store mend
+     - +8.8 (extracted)
+     - 0
+     - +5.2 (SS, shift)
+     - 
+     - drc pass; 0 router markers
+     - 53.34%
+     - 82,439
+     - :doc:`release_run_r16`
+   * - R17
+     - b97ad75, make signoff from a fresh clone and an empty folder
+     - stopped in placement after 6 min to take 729f949; its synthesized netlist differed from R16's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_run_r16`
+   * - R18
+     - 729f949, make signoff SIGNOFF_FLAGS=--record THREADS=8 from a fresh clone and an empty folder (release 1.3)
+     - whole sign-off (S16), scan simulations, hand-off and read-back
+     - +35.9 (final stage)
+     - 0
+     - 
+     - 
+     - route 0 (45 min); ECO window routing 14, 1, then 0 markers (25 min)
+     - 53.37%
+     - 82,661
+     - :doc:`release_run_r18`
+   * - S16
+     - 729f949, sign-off of R18
+     - whole sign-off, PASS (29 passed, 1,023 s at 8 jobs)
+     - +28.3 (extracted)
+     - 0
+     - +5.3 (FF, function)
+     - 
+     - drc pass; 0 router markers
+     - 53.37%
+     - 82,661
+     - :doc:`release_run_r18`
+   * - S17
+     - 729f949 with S16's figures recorded, signoff run --release on R18's database
+     - release sign-off, PASS (30 passed, 27 min 51 s at 4 jobs, beside R18's hand-off)
+     - +28.3 (extracted)
+     - 0
+     - +5.3 (FF, function)
+     - 
+     - 
+     - 53.37%
+     - 82,661
+     - :doc:`release_run_r18`

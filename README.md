@@ -11,14 +11,47 @@ and droop sensor at its center.
 
 ![routed layout](runs/final.png)
 
-The picture is the routed design of run R14, release 1.2's database, drawn
+The picture is the routed design of run R18, release 1.3's database, drawn
 by `flow/picture.tcl` and `flow/picture.py` (`make picture PICTURE_STAGE=final`):
 map macros dark grey, count macros lighter grey, the sensor red, and each
 unit's cells in a color of its own. Fill and decap cells are left out.
 
+## Release 1.3
+
+**Status: signed off.** Release 1.3 is the commit that adds
+`runs/release_run_r18.rst`, with the RTL of b97ad75 and the flow of
+729f949. From 729f949 to the release commit only documents, run records
+and the recorded figures of `runs/signoff.csv` changed. Its database comes from R18, one `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` from a fresh clone of 729f949 with an
+empty build folder, which ran from 2026-12-27 23:36 to 02:45 the next day
+(3 h 9 min) and passed every step: the flow to GDS, the project's own target checks, both
+scan simulations, sign-off S16 (SIGNOFF PASS vam: 29 passed, the outline
+goal included), the hand-off and its read-back. The release sign-off
+(`signoff run --release`) on the same database passed as S17, at 729f949
+with S16's figures recorded (`runs/release_run_r18.rst`).
+`runs/release_1_3.rst` sets its figures beside release 1.2's. Release 1.3
+mends one fault of release 1.2's RTL:
+
+| change | reason | record |
+| --- | --- | --- |
+| a COUNT_DAT read or write, or a CLOSE, waits in the count store for every decrement made before it, wherever that decrement waits, and the decrements made after it wait behind the access | a COUNT_DAT write passed release decrements made before its W beat, which were then applied on top of the written count | interface, Registers; bench `test=countwrite`; `make count-order` |
+| the ECO stage's routing stops after six rounds, not four | R16's ECO routing needed all four rounds (44, 4, 2 and 0 markers) | `runs/release_run_r16.rst` |
+
+The bench's `test=countwrite` fails on release 1.2's RTL in every run of
+the case (200 of 200 seeds, 1 to 3 decrements too many), and so does the
+count store bench on release 1.2's count store in rounds of every map bank
+and of the release path (`tests/cases/count_skid_only.sv`). Both pass on
+release 1.3's RTL. The RTL changed at f3e2203 and b97ad75, and the layout
+was built anew from it, not mended by an ECO. R16, the first layout of the
+mend, stopped in the four-state reset simulation, which could not elaborate
+one line of f3e2203 (`runs/release_run_r16.rst`). No ECO or metal-change
+script was applied to a signed-off database of release 1.2, so none is kept
+for it.
+
 ## Release 1.2
 
-**Status: signed off.** Release 1.2 is commit e4ad6e8, which adds
+**Status: signed off, replaced by release 1.3.** Its RTL holds the
+count store fault above. Release 1.2 is commit e4ad6e8, which adds
 `runs/release_run_r14.rst`, with the RTL of 98fd07e and the flow of
 2e726d0. Its database comes from R14, one `make signoff
 SIGNOFF_FLAGS=--record THREADS=8` from a fresh clone of 2e726d0 with an
@@ -74,30 +107,30 @@ beside release 1.1's in `runs/release_1_1.rst`.
 
 ## Targets and results
 
-The figures are those of sign-off S12 on release 1.2's database (run R14)
+The figures are those of sign-off S16 on release 1.3's database (run R18)
 unless the row names another run.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| sustained updates on uniform LBAs | at least 700 per 1,000 cycles | 991 | S12, bench `test=workload` |
-| peak updates | 1,000 per 1,000 cycles | 1,000 | S12 |
-| host completion latency | at most 4 cycles | 3 | S12 |
-| map set write latency | at most 7 cycles | 7 | `tests/bank/run.sh` in R14's `make signoff` |
-| setup at SS, 1.176 ns | no negative slack | +23.8 ps | S12, extracted, both modes |
-| hold at SS, TT and FF | no negative slack | +5.5 ps worst (FF, function) | S12 |
-| static IR drop, VDD | at most 2% | VDD 1.37% (9.56 mV), VSS 1.35% (9.48 mV) | S12 |
-| sensor rail static IR drop | at most 2% on VDDS, 0.4 mA from two bumps | 0.49% (3.45 mV) | S12 |
-| a sensor reading reaches its register in simulation | shown in simulation | passes on the RTL and on the synthesized and final netlists | S12, bench `test=bus,sensor` (bench and gatesim) |
-| power | | 155.1 mW (workload, TT), 126.8 mW of it in the macros | S12 |
-| clock-pin slew at TT | at most 60 ps | 48.1 ps | S12 |
-| utilization | 52% | 50.11% at the floorplan, 53.33% routed | R14 floorplan.rpt, S12 |
-| outline | 1.5:1, long side east-west, die at most 71,160 um2 | 326.16 x 218.16 um, 71,155 um2 | S12, goal `die_area_um2` |
-| SLVT share | at most 32% of cells | 28.06% | R14 final.rpt, and `make vt-share` on R14's final database in `make signoff` |
-| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | S12 |
-| cells | the synthesized count by unit in the plan; the command allows 150,000 | 76,466 synthesized (69,573 without buffers and ties), 82,504 routed, 826 of them spare cells | S12 |
-| size | 24 SRAM macros and about 50,000 cells, about 31,700 um2 | 24 macros at 8 ways, 36,397 um2 of macros and cells (+15%); 4 ways about 23,400 um2 | S12, W1 |
-| coverage | 90% of lines and branches | 99.9%, 99.4% | S12 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S12 |
+| sustained updates on uniform LBAs | at least 700 per 1,000 cycles | 991 | S16, bench `test=workload` |
+| peak updates | 1,000 per 1,000 cycles | 1,000 | S16 |
+| host completion latency | at most 4 cycles | 3 | S16 |
+| map set write latency | at most 7 cycles | 7 | `tests/bank/run.sh` in R18's `make signoff` |
+| setup at SS, 1.176 ns | no negative slack | +28.3 ps | S16, extracted, both modes |
+| hold at SS, TT and FF | no negative slack | +5.3 ps worst (FF, function) | S16 |
+| static IR drop, VDD | at most 2% | VDD 1.92% (13.4 mV), VSS 1.33% (9.34 mV) | S16 |
+| sensor rail static IR drop | at most 2% on VDDS, 0.4 mA from two bumps | 0.49% (3.45 mV) | S16 |
+| a sensor reading reaches its register in simulation | shown in simulation | passes on the RTL and on the synthesized and final netlists | S16, bench `test=bus,sensor` (bench and gatesim) |
+| power | | 155.1 mW (workload, TT), 126.8 mW of it in the macros | S16 |
+| clock-pin slew at TT | at most 60 ps | 52.0 ps | S16 |
+| utilization | 52% | 50.14% at the floorplan, 53.37% routed | R18 floorplan.rpt, S16 |
+| outline | 1.5:1, long side east-west, die at most 71,160 um2 | 326.16 x 218.16 um, 71,155 um2 | S16, goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 28.11% | R18 final.rpt, and `make vt-share` on R18's final database in `make signoff` |
+| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | S16 |
+| cells | the synthesized count by unit in the plan; the command allows 150,000 | 76,772 synthesized (69,782 without buffers and ties), 82,661 routed, 828 of them spare cells | S16 |
+| size | 24 SRAM macros and about 50,000 cells, about 31,700 um2 | 24 macros at 8 ways, 36,422 um2 of macros and cells (+15%); 4 ways about 23,400 um2 | S16, W1 |
+| coverage | 90% of lines and branches | 99.9%, 99.4% | S16 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S16 |
 
 The sensor row rests on the bench run `test=bus,sensor`: the project's model
 of the sensor drives a 12-bit code 600 ps after each `sns_clk` edge, every
@@ -107,19 +140,22 @@ port and the register, not the internal capture register, and the gate-level
 runs are at zero delay; the capture on `sns_clk` is covered by STA.
 
 The DRC deck ran on 146 of the die's 726 windows, as the command draws them,
-and the 128,349 markers of the 19 rules that stock blocks break too are not
-judged (S12). `runs/release_run_r14.rst` records release 1.2's run,
+and the 128,892 markers of the 18 rules that stock blocks break too are not
+judged (S16). `runs/release_run_r18.rst` records release 1.3's run,
+`runs/release_run_r16.rst` the two runs before it, `runs/release_run_r14.rst` release 1.2's,
 `runs/release_run_r12.rst` the two runs before it, `runs/release_run_r10.rst`
 the causes and fixes of release 1.1's last changes, `runs/closure.rst` those
 of release 1.0, `runs/runs.rst` every run, and `runs/signoff.csv` the
-figures of S12.
+figures of S16.
 
 ## RTL freeze
 
 The RTL was frozen at 9df37bb for releases 1.0 and 1.1. Two faults that
 bench checks written for them show (releases outstanding wrapping at 65,536,
-AXI response valids high one edge into an AXI reset) changed it at 98fd07e,
-the last commit that changed `rtl/`, and the layout was rebuilt from that
+AXI response valids high one edge into an AXI reset) changed it at 98fd07e
+for release 1.2, and a third (a COUNT_DAT write passing decrements made
+before it) at f3e2203 and b97ad75 for release 1.3. b97ad75 is the last
+commit that changed `rtl/`, and each time the layout was rebuilt from the
 RTL rather than mended by an ECO. The one RTL finding of S1, fourteen unread
 page bits of `rls_old`, is the design's intent and is listed under
 `[[allow]]`. An RTL change needs a reason from a report, a review or a
@@ -131,19 +167,21 @@ failing test.
 | die area | 71,155 um2 |
 | core, width x height | 321.84 x 213.84 um (2.16 um margin) |
 | core area | 68,822 um2 |
-| utilization at the floorplan (cells before scan, taps, macros) | 50.11% |
-| utilization at the end (cells, taps, macros, no fill) | 53.33% |
+| utilization at the floorplan (cells before scan, taps, macros) | 50.14% |
+| utilization at the end (cells, taps, macros, no fill) | 53.37% |
 
-The figures come from the floorplan stage's report and from sign-off S12 on
-run R14; the outline has not changed since run R2.
+The figures come from the floorplan stage's report and from sign-off S16 on
+run R18; the outline has not changed since run R2.
 
 ## Open
 
-- The ECO stage's hold repair still puts its buffers on bus inputs beside
-  their input buffers at the west edge (19 in R14), where R13's whole-die
-  routing broke untouched bus nets. The window routing leaves those nets
-  alone, but a hold repair that keeps its buffers off the port column has
-  not been tried.
+- Hold repair still puts its buffers on bus inputs beside their input
+  buffers at the west edge. R18's final database has 33 hold buffers on
+  the `bus_in_data` port nets themselves, against 16 in R14 counted the same
+  way, and the first round of R16's and R18's ECO routing left end-of-line
+  markers between neighbouring bus pins there, which later rounds cleared.
+  A hold repair that keeps its buffers off the port column has not been
+  tried.
 - The ECO stage's net split copies buffers only, and inverter copies have not
   been run since the split moved behind the start of the incremental global
   route. Its clock thresholds (50 ps at FF, 68 ps at SS) are the TT limit
@@ -153,12 +191,19 @@ run R14; the outline has not changed since run R2.
   register accesses, waits while its bank's queue takes an increment of
   another segment in every cycle (host writes and relocations alternating
   into two segments of one count bank). That wait has no bound, and the
-  interface states it, but no bench run drives that pattern. A throwaway
-  simulation of the count store alone, not kept in the tree, held a
-  decrement for 297 cycles until the increments stopped. From reading the RTL, a COUNT_DAT write can also pass a decrement
-  that a source still holds behind a full skid register, against the
-  interface's rule that the write takes effect after every update already
-  made. That case was not simulated.
+  interface states it. The bench's `test=countwrite` and the count store
+  bench (`make count-order`) drive that pattern, but neither measures how
+  long a decrement waits in it.
+- `test=countwrite` gives the releases of the written segment only, so at
+  the block's ports a COUNT_DAT write is not raced against a map bank's
+  decrement, and COUNT_DAT reads and CLOSE are not raced at all. Its bound
+  on the count leaves the 4 to 7 releases between the W beat and the first
+  offer of the response either way, and its write always follows a release
+  on an `axi_clk` edge. The count store bench covers the map bank sources,
+  reads and CLOSE at the store's own ports, but its release path is a copy
+  of the release unit's logic, its map bank sources may load a decrement in
+  the cycle that they hand the last one over, which a map bank never does,
+  and it drives no victim clear, which goes ahead of a waiting access.
 - The victim measurement B5 gave a longest wait of 16,452 to 16,469 cycles
   with hits at full rate, above the 16,192 cycles that `test=gc` allows in
   its own load, and a segment supply within one count bank, which would make
@@ -166,10 +211,11 @@ run R14; the outline has not changed since run R2.
 - The bench reaches the release limit with lookups alone and `miss_ready`
   high. Relocate requests at the limit and a toggling `miss_ready` there are
   not driven.
-- The ECO stage's window routing has run through make and a whole sign-off
-  once, in R14 (58 nets, two rounds, 13 min at 8 threads, 12.2 GB). Every
-  round costs its check session about 3 minutes whatever the count of nets,
-  and the stage stops after four rounds with markers left. The router's
+- The ECO stage's window routing has run through make three times: R14 (58
+  nets, two rounds, 13 min at 8 threads, 12.2 GB), R16 (37 nets, four rounds)
+  and R18 (87 nets, three rounds, 25 min, 7.3 GB). Every round costs its
+  check session 3 to 5 minutes whatever the count of nets, and the stage
+  stops after six rounds with markers left. The router's
   checker reports false markers on single nets at its tiles' edges, so the
   stage counts a checker marker only where it names a routed net and another
   object; a true marker between a routed net and nothing else would be
@@ -180,11 +226,19 @@ run R14; the outline has not changed since run R2.
   In R9, R10 and R11 the ECO stage moved one such register
   (`u_bank3/ram_write_data[74]`, 30.7 um), and in R14 two
   (`u_bank0/word[38]` and `word[138]`, 36.4 and 36.9 um), each to a leaf
-  that is hardly nearer (36.2 and 36.8 um).
-- Fourteen of the 84 spare groups have no flop, because no `clk` register
+  that is hardly nearer (36.2 and 36.8 um). In R18 it moved four registers
+  from about 30.4 um to 3.8 to 12.6 um, and the spare flop
+  `spare_11_5_flop` from 50.3 to 49.8 um.
+- Twelve of the 84 spare groups have no flop, because no `clk` register
   lies within 25 um of them (north bank channels and both ends of the bus
-  channel, R14), so the nearest spare flop can be up to 68.7 um from a logic
+  channel, R18), so the nearest spare flop can be up to 66.7 um from a logic
   cell.
+- The static drop on VDD is 1.92% (13.4 mV, S16) against the limit of 2%,
+  which leaves the top 0.08% (0.57 mV). The worst point is a single spot
+  where `clkbuf_macro_23` and `clkbuf_leaf_495_clk_regs` sit together at a
+  row end (185.4, 82.9 um); the average drop is 1.8 mV, as in R14, whose
+  worst point read 1.37%. A placement that keeps the two buffers apart has
+  not been tried.
 - Setup at SS fell from +44.8 ps (S4) to +20.4 ps (S6) on a different path,
   and the VDD drop rose from 1.39% to 1.51%. `runs/drift.rst` traces both
   from the kept databases, but the drop shares are estimates, not reruns with
@@ -237,7 +291,8 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run signoff/vam.toml --only lock,design,bench,coverage,mutants`,
-the macro-model test, the bank-level bench, the four-state reset simulation
+the macro-model test, the bank-level bench, the count store bench with its
+fault case, the four-state reset simulation
 and the checks' self-tests, then the flow through placement with the
 floorplan and scan check, the north-path check, the SLVT share, the fault
 cases of the floorplan check, of the hand-off read-back, of the placement
@@ -251,11 +306,11 @@ simulation, the bank bench's set write latency, the SLVT share of the final
 database, the spare cell table, the project's scan shift and scan capture
 simulations, the command on the final database, the hand-off views and their
 read-back, on 8 threads and with 30 GB of memory in detailed routing. It
-stops at the first of these that fails. Release 1.2's run R14 took
-2 h 49 min from an empty folder to the end of the read-back (detailed route
-45 min, ECO routing 13 min, scan simulations 15 min, the command 16 min, the
-hand-off and read-back 49 min), with the release sign-off S13 beside the
-hand-off for 28 minutes. Release 1.0's run R7 took 2 h 51 min, and the same commit took
+stops at the first of these that fails. Release 1.3's run R18 took
+3 h 9 min from an empty folder to the end of the read-back (detailed route
+45 min, ECO routing 25 min, scan simulations 17 min, the command 17 min, the
+hand-off and read-back 48 min), with the release sign-off S17 beside the
+hand-off for 28 minutes. Release 1.2's run R14 took 2 h 49 min. Release 1.0's run R7 took 2 h 51 min, and the same commit took
 5 h 50 min on another build machine. Release 1.1 took 3 h 36 min in two
 parts (R10 and R11). A run is planned
 to end within a session's six hours:
@@ -279,7 +334,7 @@ ECO stage, which then repairs the slow corner and routes the changed nets:
 a window session routes them with every other net fixed (`flow/eco_window.tcl`),
 their wires are written back by name (`flow/eco_wires.tcl`), the router's
 checker runs around them (`flow/eco_check.tcl`), and a net in a marker with
-another net is routed again in the next round, at most four.
+another net is routed again in the next round, at most six.
 The ECO stage stops when its routing leaves a router marker, and writes no
 database. `make eco ECO_KEEP_MARKERS=1` writes it all the same, and the final
 stage then reports `router_check FAIL` with the count in `final.rpt`.
