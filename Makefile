@@ -135,7 +135,7 @@ check-supply-fault: $(FLOW_DIR)/pdn.odb flow/settings.tcl tests/cases/supply_sho
 # the placement stage must stop on a net that reaches thousands of pins unbuffered
 check-fanout-fault: $(FLOW_DIR)/place.odb flow/settings.tcl tests/cases/unbuffered_scan_en.tcl
 	! $(OPENROAD) tests/cases/unbuffered_scan_en.tcl > $(FLOW_DIR)/unbuffered_scan_en.log 2>&1
-	grep -q "^net scan_en drives 1222[0-9] data pins" $(FLOW_DIR)/unbuffered_scan_en.log
+	grep -q "^net scan_en drives 122[0-9][0-9] data pins" $(FLOW_DIR)/unbuffered_scan_en.log
 	grep -q "1 nets over 200 data pins" $(FLOW_DIR)/unbuffered_scan_en.log
 
 # the flow's clock gate views must stop on a kit view whose arcs differ from

@@ -21,10 +21,13 @@ set netlist_file [open $netlist_name]
 set netlist [read $netlist_file]
 close $netlist_file
 
-# the scan input net of each register, from its escaped instance name
+# the scan input net of each register, from its instance name, escaped or plain
 set ranges {}
 foreach name $registers {
   set start [string first "\\$name " $netlist]
+  if {$start < 0} {
+    set start [string first " $name (" $netlist]
+  }
   set end [string first ";" $netlist $start]
   if {$start < 0 || ![regexp -indices -start $start {\.SI\(([^)]*)\)} $netlist -> range] || [lindex $range 0] > $end} {
     error "no scan input of $name in $netlist_name"
