@@ -2668,6 +2668,72 @@ module vam_tb;
     resume_after_core_reset();
   endtask
 
+  function automatic bit [31:0] fresh_lba_in(int bank, int set);
+    bit [31:0] lba;
+    do begin
+      lba = lba_for(bank, set, 22'($urandom));
+    end while (reference.map.exists(lba) || paging.dram.map.exists(lba));
+    return lba;
+  endfunction
+
+  // the round-robin pointer of every bank starts again at way 0 after a core reset, so each pointer is first
+  // moved off way 0 by misses to a set whose ways are all dirty, and the first such miss after the reset must
+  // write back way 0
+  task automatic pointer_across_core_reset();
+    int moved;
+    int misses;
+    bit [31:0] victim;
+
+    host_mode = HOST_OFF;
+    relocation_percent = 0;
+    wait_sources_empty(2000);
+    wait_quiet(4000);
+    set_all_ready();
+
+    // pointers off way 0
+    for (int bank = 0; bank < BANKS; bank++) begin
+      moved = 1 + bank % (WAYS - 1);
+      misses = 0;
+      while (reference.cache.pointer[bank] != moved) begin
+        if (misses == 4 * WAYS) begin
+          fail($sformatf("bench: pointer of bank %0d not at way %0d after %0d misses", bank, moved, misses));
+        end
+        push_host(fresh_lba_in(bank, 60 + bank));
+        wait_quiet(1000);
+        misses++;
+      end
+    end
+
+    core_reset(CORE_RESET_CYCLES);
+    resume_after_core_reset();
+
+    // one set of every bank filled with dirty ways
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (reference.cache.pointer[bank] != 0) begin
+        fail($sformatf("bench: reference pointer of bank %0d at way %0d after a core reset", bank,
+                       reference.cache.pointer[bank]));
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        push_host(fresh_lba_in(bank, 90 + bank));
+      end
+    end
+    wait_quiet(2000);
+
+    // the next miss writes back way 0
+    south_logging = 1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      south_log.delete();
+      victim = next_victim(bank, 90 + bank);
+      if (victim != lba_in_way(bank, 90 + bank, 0)) begin
+        fail($sformatf("bench: reference victim of bank %0d is not way 0 after a core reset", bank));
+      end
+      push_host(fresh_lba_in(bank, 90 + bank));
+      wait_quiet(1000);
+      void'(find_transfer(SOUTH_WRITEBACK, victim));
+    end
+    south_logging = 0;
+  endtask
+
   task automatic test_reset();
     longint accepts_before;
     bit [31:0] ctrl_value;
@@ -2747,6 +2813,7 @@ module vam_tb;
       run_traffic(random_range(20, 120));
     end
 
+    pointer_across_core_reset();
     final_check(40000);
   endtask
 
