@@ -232,3 +232,34 @@ neither, so the bench is unchanged and the mutant stays a survivor. ``signoff ru
 passed on this checkout (bench 16 of 16 items, ``updates_per_kcycle`` 991),
 and the mutation figures stay at 29 of 30 and 18 of 20 from S4. The mutants
 check was not run again.
+
+The bank pointer reset
+----------------------
+
+This fault is not in the command's draw. With the reset assignment of
+``pointer`` removed from ``vam_bank``, each bank's round-robin pointer keeps
+its value through a core reset. The interface says that the pointer is 0
+after a core reset, so the first miss after the reset to a set whose ways are
+all valid and dirty must evict way 0. At b6fad1e the fault passed every run
+of the bench (B8, 16 of 16 items), because no run moves a pointer before a
+core reset and then fills a set after it. In ``test=reset`` the pool of 600
+LBAs holds at most eight in a set, and the four-state reset simulation
+drives no traffic.
+
+``test=reset`` now ends with that case. Misses to one set of each bank move
+bank b's pointer to way 1 + b mod 7, a core reset follows, one set of each
+bank is then filled with eight dirty ways, and the next miss to it must write
+back the LBA in way 0. B7 ran the bench on a copy of the RTL with the fault
+and both ``test=reset`` runs fail:
+
+.. code-block:: text
+
+   fail run/test=reset,seed=1: BENCH FAIL cycle 32150: writeback lba d1d65d74 loc 0240001 expected by no eviction or flush
+   fail run/test=reset,seed=2: BENCH FAIL cycle 34884: writeback lba dd3198c2 loc 0260001 expected by no eviction or flush
+
+B6 ran the same bench on the RTL: 16 of 16 items passed, with the same bench
+figures as S16 (``updates_per_kcycle`` 991, ``register_transfer_cycles_max``
+22). Its ``test=reset`` runs took 38,069 and 40,991 cycles, against 36,171
+and 39,105 for the earlier bench in B8. All three runs were ``signoff run
+signoff/vam.toml --only bench`` at 6 or 8 jobs. The mutants check was not run
+on them.

@@ -121,6 +121,39 @@ session (see :doc:`clock_tree` for the fast corner).
      - 
      - 
      - :doc:`victim_wait`
+   * - B6
+     - ce4da0b
+     - bench, PASS (16 of 16 items)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
+   * - B7
+     - ce4da0b's bench, RTL with the bank pointer reset removed
+     - bench, FAIL (both test=reset runs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
+   * - B8
+     - b6fad1e's bench, RTL with the bank pointer reset removed
+     - bench, PASS (16 of 16 items)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
    * - C1
      - 491d325 (clock tree trial from P4)
      - clock tree
