@@ -263,3 +263,14 @@ figures as S16 (``updates_per_kcycle`` 991, ``register_transfer_cycles_max``
 and 39,105 for the earlier bench in B8. All three runs were ``signoff run
 signoff/vam.toml --only bench`` at 6 or 8 jobs. The mutants check was not run
 on them.
+
+The mutants check then ran in CI at ce4da0b, on a clean checkout with R19's
+synthesis beside it at 8 threads: 29 of 30 over all modules
+and 17 of 20 in control logic, against 18 of 20 in S16 on the same RTL. The
+extra survivor is number 101, bit 2 of ``owed[i] - 3'(take[i] & owing[i])``
+in ``vam_count`` stuck at 0. Its proof reached ABC's limit of eight time
+frames with no output failed, so the command counted it as undecided. S16
+reported one control mutant proved equivalent and replaced, and its
+``mutants.csv`` was not kept, so whether that was number 101 is not known. The bit is 0 in every
+reachable state, because ``made`` is at most 3, so ``owed`` is at most 3 and
+the difference never reaches 4. No bench check can catch it.

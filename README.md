@@ -48,6 +48,13 @@ one line of f3e2203 (`runs/release_run_r16.rst`). No ECO or metal-change
 script was applied to a signed-off database of release 1.2, so none is kept
 for it.
 
+After release 1.3 the bench's `test=reset` gained a case that moves each map
+bank's round-robin pointer off way 0, resets the core, and then expects the
+first eviction from a full dirty set to take way 0. It fails on the RTL with
+the pointer's reset removed, which the bench of b6fad1e passed (B8),
+and passes on release 1.3's RTL (B6, B7 and `runs/mutants.rst`). The RTL and
+the flow are unchanged since release 1.3.
+
 ## Release 1.2
 
 **Status: signed off, replaced by release 1.3.** Its RTL holds the
